@@ -1,0 +1,436 @@
+Track-segment extrapolator: specification
+==========================================
+
+The track-segment extrapolator (``tse``) takes the track segments of the
+four muon stations of one barrel wheel, corrects them with an alignment
+table, extrapolates each one to the neighbouring stations, matches the
+extrapolations against the segments found there, and builds, ranks and sends
+up to two tracks per core cycle. Duplicates near the wheel boundaries are
+cancelled with the two neighbouring wheels over a 64-bit exchange in each
+direction.
+
+The design is built in ASAP7 at 1.122 GHz (891 ps). It consists of four
+instances of one hardened station partition, ``tse_station`` (``u_mb1`` to
+``u_mb4``), and a flat spine at the top level, ``tse``. This document fixes
+every field, width, rounding and saturation. The reference model
+(``model/tse_model.py``) is bit-exact and cycle-exact to it.
+
+Conventions
+-----------
+
+All arithmetic is two's complement. ``sat(x, n)`` clamps ``x`` to the range
+of an ``n``-bit signed number. ``x >>> n`` is an arithmetic shift right,
+which rounds towards minus infinity. A field ``[h:l]`` of a word is
+unsigned unless it is called signed. Edges are rising edges of ``clk``,
+counted from the edge that samples a segment at the input port (edge 0).
+Stations are numbered MB1 to MB4 (index 0 to 3), lanes 0 and 1, sectors 0 to
+11.
+
+Parameters
+----------
+
+============================ ======= =========================================
+Name                         Value   Meaning
+============================ ======= =========================================
+``WINDOW_DEPTH`` (D)         2       crossings held in the candidate store
+Frame length                 28      core cycles per bunch crossing
+Segment cycles               12      frame cycles 0 to 11 carry sector 0 to 11
+Crossing tag                 3 bits  counts frames modulo 8
+============================ ======= =========================================
+
+D is a parameter of ``tse_station`` (accepted 1 to 3). It was set from the
+cell counts of the first synthesis (see runs/).
+
+Data formats
+------------
+
+Segment (input, 32 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+========= ======== ===================================================
+Bits      Field    Meaning
+========= ======== ===================================================
+[31]      valid
+[30:27]   sector   0 to 11
+[26:24]   quality  0 to 7, higher is better
+[23:11]   position 13-bit signed, local to the chamber
+[10:0]    angle    11-bit signed bending angle
+========= ======== ===================================================
+
+Local positions increase towards the next sector: a point at local position
+``p`` in sector ``k`` lies at ``p - pitch`` in sector ``k+1`` and at
+``p + pitch`` in sector ``k-1``, where ``pitch`` is the station's sector
+pitch. Sectors form a ring, so sector 11 is followed by sector 0.
+
+Alignment word (``sram_align``, 256 x 32)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Addressed by ``{sector[3:0], position[12:9]}``. Addresses 192 to 255 are never
+read by traffic.
+
+========= ============ =========================================
+Bits      Field        Meaning
+========= ============ =========================================
+[31:19]   pos_offset   13-bit signed
+[18:10]   ang_offset   9-bit signed
+[9:0]     tilt         10-bit signed fraction, 9 fraction bits
+========= ============ =========================================
+
+Extrapolation word (``sram_extrap``, 256 x 64)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Addressed by the corrected angle ``[10:3]`` taken as an unsigned 8-bit index.
+Bits [63:32] serve the inner neighbour and bits [31:0] the outer neighbour.
+Each half has this layout:
+
+========= ============ =========================================
+Bits      Field        Meaning
+========= ============ =========================================
+[31:18]   pos_step     14-bit signed
+[17:10]   window       8-bit unsigned match half-width
+[9:0]     ang_step     10-bit signed
+========= ============ =========================================
+
+Extrapolation (partition to partition, 43 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sent on ``ext_inner_out0/1`` and ``ext_outer_out0/1`` and received on
+``ext_from_inner0/1`` and ``ext_from_outer0/1``.
+
+========= ============ ===================================================
+Bits      Field        Meaning
+========= ============ ===================================================
+[42]      valid        the seed segment was accepted
+[41:39]   tag          crossing tag of the seed
+[38:35]   sector       sector of the seed
+[34:20]   pred_pos     15-bit signed predicted position, seed's coordinates
+[19:12]   window       match half-width
+[11:0]    pred_angle   12-bit signed predicted angle
+========= ============ ===================================================
+
+Every field is zero when valid is low.
+
+Match record (``mat_out0`` to ``mat_out3``, 52 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mat_out0`` and ``mat_out1`` answer ``ext_from_inner0`` and
+``ext_from_inner1``; ``mat_out2`` and ``mat_out3`` answer
+``ext_from_outer0`` and ``ext_from_outer1``.
+
+========= ============ ===========================================================
+Bits      Field        Meaning
+========= ============ ===========================================================
+[51]      valid        a candidate qualified
+[50:47]   sector       sector of the matched candidate
+[46:44]   tag          crossing tag of the matched candidate
+[43]      lane         lane of the matched candidate
+[42:41]   offset       0: same sector as the seed, 1: sector k-1, 2: sector k+1
+[40:26]   position     15-bit signed, moved into the seed's sector
+[25:23]   quality      quality of the matched candidate
+[22:15]   distance     absolute position difference, 0 to 255
+[14:0]    inner_pred   the candidate's own inner prediction, 15-bit signed,
+                       in the candidate's own sector (not moved)
+========= ============ ===========================================================
+
+Every field is zero when valid is low.
+
+Seed record (``seed_out0/1``, 50 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's own corrected segment, delayed to leave with the match
+records of the same extrapolations.
+
+========= ============ ===============================================
+Bits      Field        Meaning
+========= ============ ===============================================
+[49]      valid        segment accepted
+[48:46]   tag          crossing tag
+[45:42]   sector
+[41:29]   position     13-bit signed corrected position
+[28:18]   angle        11-bit signed corrected angle
+[17:15]   quality
+[14:0]    inner_pred   15-bit signed inner prediction
+========= ============ ===============================================
+
+Every field is zero when valid is low.
+
+Track (``trk_data0``, ``trk_data1``, 48 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========= ============== =====================================================
+Bits      Field          Meaning
+========= ============== =====================================================
+[47:44]   sector         sector of the seed
+[43:42]   seed_station   0 to 3 for MB1 to MB4
+[41]      seed_lane
+[40:37]   mask           bit ``s`` set where station ``s`` contributed
+[36:22]   mb2_position   15-bit signed, in the track's sector
+[21:11]   angle          11-bit signed corrected angle of the seed
+[10:3]    quality_code   ``{count[2:0], quality_sum[4:0]}``
+[2:0]     tag            crossing tag of the seed
+========= ============== =====================================================
+
+``count`` is the number of contributing stations (2 to 4) and
+``quality_sum`` the sum of their segment qualities (0 to 28). A track output
+whose valid bit is low carries zero.
+
+Exchange word (``xch_*``, 64 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits [31:0] carry the best candidate and bits [63:32] the second. Each half:
+
+========= ============== ==========================================
+Bits      Field          Meaning
+========= ============== ==========================================
+[31]      valid
+[30:27]   sector
+[26:12]   mb2_position   15-bit signed
+[11:4]    quality_code
+[3:0]     mask
+========= ============== ==========================================
+
+A half whose valid bit is low carries zero. Both outputs, ``xch_w_out`` and
+``xch_e_out``, carry the same word.
+
+Frame and crossing
+------------------
+
+Each station partition and the spine see ``seg_frame`` through the same
+registers, so all count alike. For the input sample of cycle ``t``:
+
+* a rising edge is ``seg_frame(t) = 1`` and ``seg_frame(t-1) = 0``;
+* the frame count ``f(t)`` is 0 on a rising edge and ``(f(t-1) + 1) mod 28``
+  otherwise;
+* the crossing tag ``n(t)`` is ``(n(t-1) + 1) mod 8`` when ``f(t) = 0`` and
+  ``n(t-1)`` otherwise;
+* a rising edge with ``f(t-1) != 27`` is a frame error.
+
+After reset ``f = 27``, ``n = 7`` and the previous ``seg_frame`` reads 0, so
+the first sample after reset starts crossing 0 in frame cycle 0. A valid
+segment is accepted when ``f(t) < 12``, its sector equals ``f(t)``, and its
+cycle is not taken by a table access. Any other valid segment is dropped and
+counted as a segment error. A dropped segment is treated as invalid from then
+on.
+
+Correction
+----------
+
+For an accepted segment with position ``p`` (13-bit), angle ``a`` (11-bit)
+and alignment word fields ``po``, ``ao`` and ``t``:
+
+* ``product = a * t`` (21-bit signed)
+* ``correction = (product + 256) >>> 9`` (12-bit signed, -1022 to 1024)
+* ``corr_pos = sat(p + po + correction, 13)``
+* ``corr_angle = sat(a + ao, 11)``
+
+Prediction
+----------
+
+With the extrapolation half for the inner or outer neighbour (fields
+``step``, ``window``, ``astep``):
+
+* ``pred_pos = corr_pos + step`` (15-bit signed, never saturated)
+* ``pred_angle = corr_angle + astep`` (12-bit signed, never saturated)
+
+The inner prediction is the ``pred_pos`` from the inner half. A seed's inner
+prediction at MB2 (for an MB3 seed) is therefore its MB2 position estimate.
+
+Candidate store and window
+--------------------------
+
+Each station keeps the accepted and corrected segments of the last D
+crossings in a store of 12 sectors by 2 lanes by D entries. Slot
+``(sector, lane)`` is written in the segment's own frame cycle of every
+crossing: the D entries shift by one (entry 0 is the newest) and entry 0
+takes ``{valid, tag, position, angle, quality}``, with valid low when no
+segment was accepted. Two cycles later entry 0 of the same slot also takes the
+segment's inner prediction. Nothing is written in frame cycles 12 to 27.
+
+An extrapolation of sector ``k`` with tag ``n`` is compared with the entries
+of sectors ``k``, ``k-1`` and ``k+1`` (modulo 12), both lanes, all D
+entries. An entry takes part when it is valid and ``(n - tag) mod 8 < D``.
+Because sector 11 of the current crossing has not arrived when sector 0 is
+compared, only older crossings of sector 11 can qualify for sector 0.
+
+Before comparison the entry's position is moved into sector ``k``:
+``cand_pos = position + pitch`` for sector ``k+1`` and
+``cand_pos = position - pitch`` for sector ``k-1`` (15-bit signed, exact),
+where ``pitch`` is the receiving station's ``SECTOR_PITCH``. A candidate
+qualifies when
+
+* ``|pred_pos - cand_pos| <= window``, and
+* ``|pred_angle - angle| <= ANGLE_THRESHOLD`` of the receiving station.
+
+The match is the qualifying candidate with the smallest
+``distance = |pred_pos - cand_pos|``. Ties go to the first in this order:
+sector ``k``, then ``k-1``, then ``k+1``; within a sector the newer entry;
+within an entry lane 0 before lane 1. The candidate index is
+``order * 2D + entry * 2 + lane``, with order 0, 1, 2 for ``k``, ``k-1``,
+``k+1``.
+
+A matched candidate's inner prediction is returned unmoved in the match
+record, with its sector offset. For an MB3 candidate it is the track's MB2
+position estimate.
+
+Track building
+--------------
+
+Candidates
+~~~~~~~~~~
+
+Each cycle brings the eight seeds of one sector: MB1 lane 0 (index 0), MB1
+lane 1 (1), MB2 lane 0 (2) and so on to MB4 lane 1 (7). Seed ``(s, l)`` takes
+its inner match from station ``s-1``'s ``mat_out[2+l]`` and its outer match
+from station ``s+1``'s ``mat_out[l]``. MB1 has no inner match and MB4 no outer
+match. A seed forms a candidate when it is valid and at least one of its
+matches is valid.
+
+A candidate holds one entry for each of the four stations. An entry is
+either empty or carries a segment reference ``(sector, tag, lane)``, the
+segment's quality, a distance and, for MB2 and MB3 entries, a position:
+
+* The seed's own entry has reference ``(sector, tag, lane)`` of the seed,
+  distance 0. Its position is the corrected position for MB2, and the inner
+  prediction for MB3.
+* A match entry takes reference, quality and distance from the match record.
+  An MB2 match takes the record's position. An MB3 match takes the record's
+  inner prediction, moved into the seed's sector with the spine's copy of
+  MB2's pitch (``+ pitch`` for offset 2, ``- pitch`` for offset 1), saturated
+  to 15 bits.
+
+Merging within a cycle
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two candidates share a segment when some station holds the same reference in
+both. Candidates are grouped by the transitive closure of sharing. Each
+group's leader is its lowest-index candidate. For each station the group
+takes the entry of smallest distance among its members; ties go to the
+lower-index member. The group inherits the leader's seed station, lane,
+sector, tag and angle.
+
+Merging across cycles
+~~~~~~~~~~~~~~~~~~~~~
+
+The groups of sector ``k`` are held for one cycle. When the groups of the next
+cycle belong to sector ``k+1`` of the same crossing tag, each new group that
+shares a segment with a held group is merged into the lowest-index such
+held group and removed from its own cycle. A held group keeps its own
+entries and takes an entry from a merged new group only for a station it
+lacks, from the lowest-index new group that has one. An MB2 position taken
+so is moved into sector ``k`` by ``- MB2 pitch`` (the reference is
+unchanged), and an MB3 estimate is ignored because the held group then
+already holds MB3 or MB2.
+
+Across the 11/0 edge the sector-0 seeds cannot see sector 11 of their
+crossing. The spine therefore records the sector-0 references of every
+group formed in frame cycle 0. A group of sector 11 with the same tag that
+holds a recorded reference is removed. Such a muon keeps the track of its
+sector-0 stations alone; this is a listed limitation.
+
+Tracks of different crossings are not compared with each other.
+
+Ranking and cancellation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A held group becomes a candidate track with ``mask``, ``count`` and
+``quality_sum`` counted over its entries, and ``mb2_position`` from its MB2
+entry, else from its MB3 entry's estimate. The ranker keeps the best two by
+``quality_code``; ties go to the lower leader index. The best two leave on
+both exchange outputs.
+
+An own candidate is cancelled when one of the four neighbour candidates
+(``xch_w_in`` and ``xch_e_in``, both halves) is valid, has the same sector,
+lies within ``CANCEL_DISTANCE`` (``|difference of mb2_position| <=
+CANCEL_DISTANCE``) and has a higher ``quality_code``, or an equal one and
+comes from the western wheel (``xch_w_in``). Cancellation reads the
+neighbours' candidates before their own cancellation. A cancelled best track
+is not replaced, so ``trk_valid[0]`` and ``trk_valid[1]`` belong to the best
+and second candidate. An end wheel's open exchange inputs are tied low.
+
+Schedule
+--------
+
+========= ===================================================================
+Edge      Register
+========= ===================================================================
+0         spine input register (``seg_input``)
+1         partition input register, frame count and checks (``station_input``)
+2         alignment SRAM samples its address
+3         alignment word registered
+4         correction stage 1: product, position plus offset, corrected angle
+5         correction stage 2: corrected segment
+6         extrapolation SRAM samples its address; store entry written
+7         extrapolation word registered
+8         prediction, partition output register; store inner prediction
+9         neighbour partition input register
+10        window select (moved candidates)
+11        comparators
+12        nearest-match tree, first half
+13        nearest-match tree, partition output register (``mat_out``, ``seed_out``)
+14        spine match register (``match_collect``)
+15        one candidate per seed
+16        sharing closure
+17        groups of the cycle
+18        groups held, next cycle's shared groups removed
+19        held groups with cross-cycle merges, quality codes
+20        best two, exchange output register
+21        exchange input register (the neighbour wheels run the same schedule)
+22        cancellation
+23        track output register
+========= ===================================================================
+
+Latency is counted from the edge that samples a seed segment to the output
+of the track that it leads: 23 edges. A seed that joins a group of the
+previous cycle leaves one edge earlier. The bound is 24.
+
+Configuration
+-------------
+
+APB4 terminates in the ``pclk`` domain. A core-domain register or table
+access crosses to ``clk`` as a four-phase handshake: the request is held with
+its address and data, ``cfg_sequencer`` copies command, address and data into
+``clk`` registers when the synchronized request arrives, performs the access,
+and raises the acknowledge with the read data. The APB side then completes
+the transfer and drops the request, and the core side drops the acknowledge.
+
+Partitions receive their configuration bus from ``cfg_sequencer``. A
+partition register access completes in the cycle after the partition samples
+the request. A table access waits in ``table_access`` for a slot: a cycle
+whose frame count at edge 1 is 12 to 27. After 28 cycles without a slot the
+next cycle is taken regardless, and any valid segment of that cycle is
+dropped and counted. A slot travels down both lanes' pipelines in place of a
+segment, writes or reads the alignment table at edge 2 and the extrapolation
+table at edge 6 in both copies at once, and returns read data of the
+selected copy. The acknowledge leaves at edge 8 of the slot.
+
+Resets and domains
+------------------
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and asserted
+asynchronously into a two-stage synchronizer of DFFASRHQNx1 cells, followed by
+two ordinary flip-flops in the same domain. Every other register resets
+synchronously from the second ordinary flip-flop. ``test_mode`` bypasses the
+synchronizer stages.
+
+========================================= ==================================
+Event                                     Edges of its own clock
+========================================= ==================================
+assertion to spine registers in reset     3rd edge after the fall
+assertion to partition registers in reset 4th edge after the fall
+release to first spine edge in operation  5th edge after the rise
+release to first partition edge           6th edge after the rise
+========================================= ==================================
+
+A segment sampled at the fifth ``clk`` edge after ``rst_n`` rises is the
+first that is accepted. From the third edge after ``rst_n`` falls the segment
+inputs are ignored and ``trk_valid`` and the exchange valid bits are low.
+Clock gates open while their domain is in reset. Tables are not reset.
+Thresholds are reset by ``rst_n``.
+
+The core reset state is synchronized into ``pclk`` and the APB reset state
+into ``clk``. While the core is in reset an access to a core-domain address
+completes at once with ``apb_pslverr``, and a pending one is completed so.
+An operation that ``cfg_sequencer`` has copied completes within its bound
+even if ``presetn`` falls, but its acknowledge is dropped. ``rst_n`` must be
+held low for at least 4 ``pclk`` periods (40 ns) and ``presetn`` for at least
+4 ``pclk`` periods, with both clocks running.
