@@ -223,6 +223,24 @@ and alignment word fields ``po``, ``ao`` and ``t``:
 * ``corr_pos = sat(p + po + correction, 13)``
 * ``corr_angle = sat(a + ao, 11)``
 
+Every width above is chosen so that no intermediate can overflow, in the
+sense of the overflow and redundant-bit checks of *The Application of Formal
+Technology on Fixed-Point Arithmetic SystemC Designs* (section IV):
+
+=================== ======= ==================== =============================
+Value               Width   Range                Reason
+=================== ======= ==================== =============================
+``product``         21      -523264 to 524288    11-bit by 10-bit signed
+``correction``      12      -1022 to 1024        product over 512, rounded
+``p + po``          14      -8192 to 8190        two 13-bit values
+sum before sat      15      -9214 to 9214        adds the 12-bit correction
+``a + ao``          12      -1280 to 1278        then saturated to 11 bits
+``pred_pos``        15      -12288 to 12286      13-bit plus 14-bit step
+``pred_angle``      12      -1536 to 1534        11-bit plus 10-bit step
+moved candidate     15      -12287 to 12286      13-bit plus 13-bit pitch
+position difference 16      -24574 to 24573      compared with the window
+=================== ======= ==================== =============================
+
 Prediction
 ----------
 
@@ -434,3 +452,99 @@ An operation that ``cfg_sequencer`` has copied completes within its bound
 even if ``presetn`` falls, but its acknowledge is dropped. ``rst_n`` must be
 held low for at least 4 ``pclk`` periods (40 ns) and ``presetn`` for at least
 4 ``pclk`` periods, with both clocks running.
+
+Floorplan
+---------
+
+The subsystem is a rectangle of two rows with the partitions in mirrored
+pairs either side of a vertical spine. MB1 and MB2 form the south row and MB3
+and MB4 the north row, so both across-spine links are straight and only the
+MB2 to MB3 link runs diagonally through the spine. MB1 and MB3 are placed R0
+on the west and MB2 and MB4 are placed MY on the east, so every partition's
+ports face the spine in the same vertical order.
+
+The partition's four SRAMs stand in one column along its far (west) edge,
+placed MY so that their pins face the spine, in the order lane 0 alignment,
+lane 0 extrapolation, lane 1 extrapolation and lane 1 alignment from south to
+north, so that each lane's correction logic sits between its two tables. The
+candidate store and the matchers lie between the SRAM column and the ports.
+On the port edge, from south to north, come the segment inputs and frame
+strobe, the configuration bus and scan, the clock pin at the midpoint, the
+extrapolation ports with each output bit beside the input bit that its
+partner across the spine receives, and the match and seed records at the
+north end. Partitions route on M1 to M6.
+
+The spine holds the input registers, APB, crossing and reset synchronizers
+at its south end, match collection, track builder and ranker in its upper
+middle, and the exchange and track output registers at its north end beside
+their pins. The top routes on M1 to M7, and M8 and M9 carry power only. The
+channels between partitions are at most 10 um wide.
+
+Sizes
+~~~~~
+
+================================ ============= ======================================
+Item                             Value         Derivation
+================================ ============= ======================================
+partition cells (plan)           26,000        about 0.14 um2 each, 3,640 um2
+partition SRAM area              2,107 um2     2 x 8.36 x 42 + 2 x 16.72 x 42
+partition core at 54%            10,640 um2    (3,640 + 2,107) / 0.54
+partition height                 180 um        SRAM column 4 x 42 um plus rows and halos
+partition width                  59 um         core area over height
+spine width                      40 um         south and north pin counts, vertical wiring
+die                              158 x 370 um  two partition widths plus spine; two heights plus channel
+================================ ============= ======================================
+
+The first synthesis fixes the partition width; runs/ gives the measured
+figures.
+
+Clocking
+--------
+
+The ``clk`` pin at the south centre feeds a trunk up the spine's centre to an
+H-tree whose four ends are the partition clock pins at equal wire length. The
+spine's registers hang on taps of the same tree, balanced to the partitions'
+latency, and the south input bank and the north exchange and output banks
+are fed from matched taps of one balanced level. SRAM clock pins are taken off
+the macro tree and joined to the register tree.
+
+================================ ============= =============================================
+Budget                           Value         Derivation
+================================ ============= =============================================
+insertion delay, pin to any sink 600 ps max    specification target
+partition tree                   250 ps        about half the bound, M5 clock wires
+top trunk and H-tree             250 ps        the rest, leaving 100 ps of margin
+skew over every flop and SRAM    100 ps        specification target
+port registers to level's mean   35 ps         sign-off holds them to 5% of the period
+                                               (44.6 ps); 10 ps kept for extraction
+partition internal hold margin   10 ps         flat timing reads block hold 4 to 6 ps worse
+================================ ============= =============================================
+
+Hold on spine-to-partition paths is repaired at the top. The partition's
+timing views are written one corner per session from an SDC without a
+driving cell, whose delay would otherwise enter every arc and hide hold at
+the top.
+
+Port budgets of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition input is registered at the edge and every output comes from a
+register, so one set of budgets serves all four placements. The figures are
+in the partition's sign-off configuration with their derivation.
+
+Power
+-----
+
+The partition grid has M1 and M2 rails and M5 and M6 straps, joins the SRAMs'
+M4 supply pins from M5, and exposes its M6 straps as supply pins. The top has
+M7 straps over the partitions and an M8 and M9 mesh, fed only at the sites of
+a flip-chip bump array. Each rail's bumps lie on a square grid of 40 um pitch
+or finer, the two rails interleaved, and each bump feeds the straps under its
+16 um pad.
+
+The drop bound of 3% per rail is split into 1.0% inside a partition and 2.0%
+at the top, since the drops of the two levels add. At about 3.4 W/mm2 (about
+200 mW on 0.058 mm2) and a 40 um pitch, the kit's measured point scales to
+about 1.8% at the top. The SRAMs are counted at 4 mW for a 256x64 and 2.5 mW
+for a 256x32, so sign-off reads a run-time copy of each SRAM Liberty without
+its internal power.
