@@ -209,8 +209,9 @@ After reset ``f = 27``, ``n = 7`` and the previous ``seg_frame`` reads 0, so
 the first sample after reset starts crossing 0 in frame cycle 0. A valid
 segment is accepted when ``f(t) < 12``, its sector equals ``f(t)``, and its
 cycle is not taken by a table access. Any other valid segment is dropped and
-counted as a segment error. A dropped segment is treated as invalid from then
-on.
+counted as a segment error, one count per segment, so two lanes can add two in
+a cycle. A dropped segment is treated as invalid from then on. Both counters
+saturate at 0xFFFF, and every station counts the same frame errors.
 
 Correction
 ----------
@@ -219,7 +220,7 @@ For an accepted segment with position ``p`` (13-bit), angle ``a`` (11-bit)
 and alignment word fields ``po``, ``ao`` and ``t``:
 
 * ``product = a * t`` (21-bit signed)
-* ``correction = (product + 256) >>> 9`` (12-bit signed, -1022 to 1024)
+* ``correction = (product + 256) >>> 9`` (12-bit signed, -1023 to 1024)
 * ``corr_pos = sat(p + po + correction, 13)``
 * ``corr_angle = sat(a + ao, 11)``
 
@@ -230,10 +231,10 @@ Technology on Fixed-Point Arithmetic SystemC Designs* (section IV):
 =================== ======= ==================== =============================
 Value               Width   Range                Reason
 =================== ======= ==================== =============================
-``product``         21      -523264 to 524288    11-bit by 10-bit signed
-``correction``      12      -1022 to 1024        product over 512, rounded
+``product``         21      -523776 to 524288    11-bit by 10-bit signed
+``correction``      12      -1023 to 1024        product over 512, rounded
 ``p + po``          14      -8192 to 8190        two 13-bit values
-sum before sat      15      -9214 to 9214        adds the 12-bit correction
+sum before sat      15      -9215 to 9214        adds the 12-bit correction
 ``a + ao``          12      -1280 to 1278        then saturated to 11 bits
 ``pred_pos``        15      -12288 to 12286      13-bit plus 14-bit step
 ``pred_angle``      12      -1536 to 1534        11-bit plus 10-bit step
@@ -261,8 +262,10 @@ crossings in a store of 12 sectors by 2 lanes by D entries. Slot
 ``(sector, lane)`` is written in the segment's own frame cycle of every
 crossing: the D entries shift by one (entry 0 is the newest) and entry 0
 takes ``{valid, tag, position, angle, quality}``, with valid low when no
-segment was accepted. Two cycles later entry 0 of the same slot also takes the
-segment's inner prediction. Nothing is written in frame cycles 12 to 27.
+segment was accepted. The inner prediction field shifts with its entry, and
+the entry write leaves entry 0's inner prediction unchanged. Two cycles later
+entry 0 of the same slot takes the segment's inner prediction (zero for a
+dropped segment). Nothing is written in frame cycles 12 to 27.
 
 An extrapolation of sector ``k`` with tag ``n`` is compared with the entries
 of sectors ``k``, ``k-1`` and ``k+1`` (modulo 12), both lanes, all D
@@ -335,14 +338,18 @@ shares a segment with a held group is merged into the lowest-index such
 held group and removed from its own cycle. A held group keeps its own
 entries and takes an entry from a merged new group only for a station it
 lacks, from the lowest-index new group that has one. An MB2 position taken
-so is moved into sector ``k`` by ``- MB2 pitch`` (the reference is
-unchanged), and an MB3 estimate is ignored because the held group then
-already holds MB3 or MB2.
+so is moved into sector ``k`` by ``+ MB2 pitch`` and saturated to 15 bits (the
+reference is unchanged), and an MB3 estimate is ignored because the held group
+then already holds MB3 or MB2. Sharing here compares the groups' chosen
+entries, one per station. The merge applies when the next input sample's frame
+count is the held one's plus one (at most 11) with the same crossing tag.
 
 Across the 11/0 edge the sector-0 seeds cannot see sector 11 of their
-crossing. The spine therefore records the sector-0 references of every
-group formed in frame cycle 0. A group of sector 11 with the same tag that
-holds a recorded reference is removed. Such a muon keeps the track of its
+crossing. The spine therefore records, in every frame cycle 0, the crossing
+tag and the sector-0 references (station and reference) of every group formed
+in that cycle; the record is reloaded even when empty. A group of frame cycle
+11 with the same tag that holds a recorded reference is removed. Such a group
+still gives its entries to a held sector-10 group that it shares with. Such a muon keeps the track of its
 sector-0 stations alone; this is a listed limitation.
 
 Tracks of different crossings are not compared with each other.
