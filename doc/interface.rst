@@ -8,37 +8,121 @@ exchange words are in the specification (Data formats).
 Top-level ports
 ---------------
 
-=================== ====== ===== ===================================================
-Port                Width  Dir   Meaning
-=================== ====== ===== ===================================================
-``clk``             1      in    core clock, 891 ps
-``rst_n``           1      in    core reset, active low, asynchronous assertion
-``pclk``            1      in    APB clock, 10 ns, asynchronous to ``clk``
-``presetn``         1      in    APB reset, active low, asynchronous assertion
-``seg_frame``       1      in    frame strobe, rises in frame cycle 0
-``seg_mbS_L``       32     in    segment of station S (1 to 4), lane L (0, 1)
-``apb_paddr``       16     in    APB4 address
-``apb_psel``        1      in
-``apb_penable``     1      in
-``apb_pwrite``      1      in
-``apb_pwdata``      32     in
-``apb_pstrb``       4      in    a write needs all four strobes
-``apb_pprot``       3      in    not used
-``apb_prdata``      32     out
-``apb_pready``      1      out
-``apb_pslverr``     1      out
-``trk_valid``       2      out   bit 0 for ``trk_data0`` (best), bit 1 for ``trk_data1``
-``trk_data0``       48     out   best track of the cycle
-``trk_data1``       48     out   second track of the cycle
-``xch_w_in``        64     in    candidates of the western wheel
-``xch_w_out``       64     out   own candidates to the western wheel
-``xch_e_in``        64     in    candidates of the eastern wheel
-``xch_e_out``       64     out   own candidates to the eastern wheel
-``scan_en``         1      in    scan shift enable, opens every clock gate
-``test_mode``       1      in    bypasses the reset synchronizers
-``scan_in``         10     in    chains 0 to 7: partitions (two each, ``u_mb1`` first), 8: spine ``clk``, 9: spine ``pclk``
-``scan_out``        10     out   as ``scan_in``
-=================== ====== ===== ===================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - core clock, 891 ps
+   * - ``rst_n``
+     - 1
+     - in
+     - core reset, active low, asynchronous assertion
+   * - ``pclk``
+     - 1
+     - in
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - 1
+     - in
+     - APB reset, active low, asynchronous assertion
+   * - ``seg_frame``
+     - 1
+     - in
+     - frame strobe, rises in frame cycle 0
+   * - ``seg_mbS_L``
+     - 32
+     - in
+     - segment of station S (1 to 4), lane L (0, 1)
+   * - ``apb_paddr``
+     - 16
+     - in
+     - APB4 address
+   * - ``apb_psel``
+     - 1
+     - in
+     - 
+   * - ``apb_penable``
+     - 1
+     - in
+     - 
+   * - ``apb_pwrite``
+     - 1
+     - in
+     - 
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - 
+   * - ``apb_pstrb``
+     - 4
+     - in
+     - a write needs all four strobes
+   * - ``apb_pprot``
+     - 3
+     - in
+     - not used
+   * - ``apb_prdata``
+     - 32
+     - out
+     - 
+   * - ``apb_pready``
+     - 1
+     - out
+     - 
+   * - ``apb_pslverr``
+     - 1
+     - out
+     - 
+   * - ``trk_valid``
+     - 2
+     - out
+     - bit 0 for ``trk_data0`` (best), bit 1 for ``trk_data1``
+   * - ``trk_data0``
+     - 48
+     - out
+     - best track of the cycle
+   * - ``trk_data1``
+     - 48
+     - out
+     - second track of the cycle
+   * - ``xch_w_in``
+     - 64
+     - in
+     - candidates of the western wheel
+   * - ``xch_w_out``
+     - 64
+     - out
+     - own candidates to the western wheel
+   * - ``xch_e_in``
+     - 64
+     - in
+     - candidates of the eastern wheel
+   * - ``xch_e_out``
+     - 64
+     - out
+     - own candidates to the eastern wheel
+   * - ``scan_en``
+     - 1
+     - in
+     - scan shift enable, opens every clock gate
+   * - ``test_mode``
+     - 1
+     - in
+     - bypasses the reset synchronizers
+   * - ``scan_in``
+     - 10
+     - in
+     - chains 0 to 7: partitions (two each, ``u_mb1`` first), 8: spine ``clk``, 9: spine ``pclk``
+   * - ``scan_out``
+     - 10
+     - out
+     - as ``scan_in``
 
 Every input is sampled by a register at its first edge and every output is
 driven by a register. Segments are taken without backpressure, two per
@@ -48,28 +132,85 @@ the RTL ``scan_out`` is driven low.
 Partition ports (``tse_station``)
 ---------------------------------
 
-=========================== ====== ===== ==============================================
-Port                        Width  Dir   Meaning
-=========================== ====== ===== ==============================================
-``clk``                     1      in
-``rst_n``                   1      in    synchronous reset from the spine, registered
-``seg_in0``, ``seg_in1``    32     in    segments, lanes 0 and 1
-``seg_frame``               1      in
-``ext_inner_out0/1``        43     out   extrapolations to the inner neighbour
-``ext_outer_out0/1``        43     out   extrapolations to the outer neighbour
-``ext_from_inner0/1``       43     in    extrapolations of the inner neighbour
-``ext_from_outer0/1``       43     in    extrapolations of the outer neighbour
-``mat_out0`` to ``mat_out3`` 52    out   match records for ``from_inner0/1``, ``from_outer0/1``
-``seed_out0/1``             50     out   own corrected segments with the match records
-``cfg_req``                 1      in    one-cycle request strobe
-``cfg_write``               1      in
-``cfg_addr``                11     in    [10:9] target, [8] copy, [7:0] index
-``cfg_wdata``               64     in
-``cfg_ack``                 1      out   one-cycle acknowledge
-``cfg_rdata``               64     out   read data, valid with ``cfg_ack``, else zero
-``scan_en``                 1      in
-``scan_in``, ``scan_out``   2      in, out
-=========================== ====== ===== ==============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - 
+   * - ``rst_n``
+     - 1
+     - in
+     - core reset synchronizer output, registered once
+   * - ``seg_in0``, ``seg_in1``
+     - 32
+     - in
+     - segments, lanes 0 and 1
+   * - ``seg_frame``
+     - 1
+     - in
+     - 
+   * - ``ext_inner_out0/1``
+     - 43
+     - out
+     - extrapolations to the inner neighbour
+   * - ``ext_outer_out0/1``
+     - 43
+     - out
+     - extrapolations to the outer neighbour
+   * - ``ext_from_inner0/1``
+     - 43
+     - in
+     - extrapolations of the inner neighbour
+   * - ``ext_from_outer0/1``
+     - 43
+     - in
+     - extrapolations of the outer neighbour
+   * - ``mat_out0`` to ``mat_out3``
+     - 52
+     - out
+     - match records for ``from_inner0/1``, ``from_outer0/1``
+   * - ``seed_out0/1``
+     - 50
+     - out
+     - own corrected segments with the match records
+   * - ``cfg_req``
+     - 1
+     - in
+     - one-cycle request strobe
+   * - ``cfg_write``
+     - 1
+     - in
+     - 
+   * - ``cfg_addr``
+     - 11
+     - in
+     - [10:9] target, [8] copy, [7:0] index
+   * - ``cfg_wdata``
+     - 64
+     - in
+     - 
+   * - ``cfg_ack``
+     - 1
+     - out
+     - one-cycle acknowledge
+   * - ``cfg_rdata``
+     - 64
+     - out
+     - read data, valid with ``cfg_ack``, else zero
+   * - ``scan_en``
+     - 1
+     - in
+     - 
+   * - ``scan_in``, ``scan_out``
+     - 2
+     - in, ou
+     - t
 
 ``cfg_addr`` targets: 0 alignment table, 1 extrapolation table, 2 registers.
 The copy bit selects which lane's table a read returns. A write always goes to
@@ -81,23 +222,66 @@ APB register map
 ----------------
 
 Every address is a byte address of a 32-bit word. An access to any other
-address completes with ``apb_pslverr`` and read data zero. A write with
+address, including one that is not word-aligned, completes with
+``apb_pslverr`` and read data zero. Bits outside a register's field read as
+zero and ignore writes. A write with
 ``apb_pstrb`` other than ``4'b1111`` completes with ``apb_pslverr`` and
-changes nothing.
+changes nothing. A write to ID or STATUS completes without
+``apb_pslverr`` and changes nothing.
 
-============================= ====== ====== ======== =============================================
-Address                       Domain Access Reset    Content
-============================= ====== ====== ======== =============================================
-``0x0000`` ID                 pclk   RO     0x54534501
-``0x0004`` STATUS             pclk   RO     --       [0] core domain in reset
-``0x0010`` CANCEL_DISTANCE    clk    RW     64       [14:0] cancellation distance on MB2 position
-``0x0100 + 0x10*s`` SECTOR_PITCH    clk RW  8000    [12:0] sector pitch of station s (0 to 3)
-``0x0104 + 0x10*s`` ANGLE_THRESHOLD clk RW  256     [10:0] angle threshold of station s
-``0x0108 + 0x10*s`` SEGMENT_ERRORS  clk RO  0       [15:0] dropped segments, saturating; a write clears
-``0x010C + 0x10*s`` FRAME_ERRORS    clk RO  0       [15:0] frame errors, saturating; a write clears
-``0x1000`` to ``0x2FFC``      clk    RW     none     alignment tables
-``0x4000`` to ``0x7FFC``      clk    RW     none     extrapolation tables
-============================= ====== ====== ======== =============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Domain
+     - Access
+     - Reset
+     - Content
+   * - ``0x0000`` ID
+     - pclk
+     - RO
+     - 0x54534501
+     - identification
+   * - ``0x0004`` STATUS
+     - pclk
+     - RO
+     - --
+     - [0] core domain in reset
+   * - ``0x0010`` CANCEL_DISTANCE
+     - clk
+     - RW
+     - 64
+     - [14:0] cancellation distance on MB2 position
+   * - ``0x0100 + 0x10*s`` SECTOR_PITCH
+     - clk
+     - RW
+     - 8000
+     - [12:0] sector pitch of station s (0 to 3)
+   * - ``0x0104 + 0x10*s`` ANGLE_THRESHOLD
+     - clk
+     - RW
+     - 256
+     - [10:0] angle threshold of station s
+   * - ``0x0108 + 0x10*s`` SEGMENT_ERRORS
+     - clk
+     - RO
+     - 0
+     - [15:0] dropped segments, saturating; a write clears
+   * - ``0x010C + 0x10*s`` FRAME_ERRORS
+     - clk
+     - RO
+     - 0
+     - [15:0] frame errors, saturating; a write clears
+   * - ``0x1000`` to ``0x2FFC``
+     - clk
+     - RW
+     - none
+     - alignment tables
+   * - ``0x4000`` to ``0x7FFC``
+     - clk
+     - RW
+     - none
+     - extrapolation tables
 
 Alignment table word: address ``0x1000 + s*0x800 + c*0x400 + a*4`` for
 station ``s``, copy ``c`` and entry ``a`` (0 to 255). A write to either copy's
@@ -118,46 +302,47 @@ Transfers
 
 A transfer starts on ``apb_psel`` alone, so a setup phase that a reset
 release hides does not lose it. pclk-domain registers answer in the first
-access cycle. A core-domain access holds ``apb_pready`` low until the
-acknowledge returns from ``clk``. A register access takes about 8 ``pclk``
-cycles. A table access waits in addition for its slot, at most 28 ``clk``
+access cycle once the previous core-domain handshake has returned to idle. A
+core-domain access holds ``apb_pready`` low until the acknowledge returns
+from ``clk``. A register access takes about 6 ``pclk`` cycles at 10 ns,
+setup cycle included. A table access waits in addition for its slot, at most 28 ``clk``
 cycles after it reaches the partition, whatever the segment links and
 ``seg_frame`` carry.
 
 Where requests meet
 -------------------
 
-============================================ =====================================================
-Case                                         Outcome
-============================================ =====================================================
-Table write during traffic                   The word changes between two segment cycles of one
-                                             lane pipeline. Segments sampled before the slot use the
-                                             old word, later ones the new. In a regular frame the
-                                             slot falls in cycles 12 to 27, so whole crossings see
-                                             one word.
-Table read during traffic                    Returns the stored word; traffic is not disturbed.
-Both table copies                            Written in the same cycle by one slot, so they never
-                                             differ after the acknowledge.
-Slot forced after 28 cycles without one      A valid segment in that cycle is dropped and counted in
-                                             SEGMENT_ERRORS; its store slot is written invalid.
-Threshold write during traffic               Takes effect in one cycle between request and
-                                             acknowledge; tracks in that window may use either value.
-``rst_n`` during a core-domain access        The access completes with ``apb_pslverr``. A table
-                                             write in progress is either done in both copies or not
-                                             at all.
-Core-domain access while ``rst_n`` is low    Completes at once with ``apb_pslverr``.
-``presetn`` during a core-domain access      An operation that the core side has copied completes
-                                             (a write takes effect); its acknowledge is dropped. One
-                                             not yet copied is lost. The order is free only within
-                                             the synchronizer delay.
-``presetn`` low                              ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are
-                                             low; no transfer is accepted.
-``rst_n`` low                                From the third ``clk`` edge after the fall, segments are
-                                             ignored and ``trk_valid`` and the exchange valid bits
-                                             are low.
-Both resets together                         Each side behaves as for its own reset; the handshake
-                                             returns to idle.
-============================================ =====================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Table write during traffic
+     - The word changes between two segment cycles of one lane pipeline. Segments sampled before the slot use the old word, later ones the new. In a regular frame the slot falls in cycles 12 to 27, so whole crossings see one word.
+   * - Table read during traffic
+     - Returns the stored word; traffic is not disturbed.
+   * - Both table copies
+     - Written in the same cycle by one slot, so they never differ after the acknowledge.
+   * - Slot forced after 28 cycles without one
+     - A valid segment in that cycle is dropped and counted in SEGMENT_ERRORS; its store slot is written invalid.
+   * - Threshold write during traffic
+     - Takes effect in one cycle between request and acknowledge; tracks in that window may use either value.
+   * - ``rst_n`` during a core-domain access
+     - The access completes with ``apb_pslverr``. A table write in progress is either done in both copies or not at all.
+   * - Core-domain access while ``rst_n`` is low
+     - Completes at once with ``apb_pslverr``.
+   * - Core-domain access in the first ``pclk``
+     - Completes with ``apb_pslverr`` or normally; the order
+   * - cycle after ``rst_n`` rises
+     - is free within the synchronizer delay.
+   * - ``presetn`` during a core-domain access
+     - An operation that the core side has copied completes (a write takes effect); its acknowledge is dropped. One not yet copied is lost. The order is free only within the synchronizer delay.
+   * - ``presetn`` low
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low; no transfer is accepted. The pclk copy of the core reset state is not cleared by ``presetn``.
+   * - ``rst_n`` low
+     - From the third ``clk`` edge after the fall, segments are ignored and ``trk_valid`` and the exchange valid bits are low.
+   * - Both resets together
+     - Each side behaves as for its own reset; the handshake returns to idle.
 
 Reset lengths
 -------------
