@@ -32,14 +32,17 @@ Parameters
 ============================ ======= =========================================
 Name                         Value   Meaning
 ============================ ======= =========================================
-``WINDOW_DEPTH`` (D)         2       crossings held in the candidate store
+``WINDOW_DEPTH`` (D)         1       crossings held in the candidate store
 Frame length                 28      core cycles per bunch crossing
 Segment cycles               12      frame cycles 0 to 11 carry sector 0 to 11
 Crossing tag                 3 bits  counts frames modulo 8
 ============================ ======= =========================================
 
-D is a parameter of ``tse_station`` (accepted 1 to 3). It was set from the
-cell counts of the first synthesis (see runs/).
+D is a parameter of ``tse_station`` (accepted 1 to 3, planned 2). It was set
+to 1 from the cell counts of the first synthesis, which came nearest the
+planned 26,000 cells per partition at that depth (runs/ gives the counts).
+With D = 1 only the current crossing takes part, so sector 0 has no sector
+k-1 candidates at all; the rules below are written for any D.
 
 Data formats
 ------------

@@ -20,8 +20,8 @@ def identity_config(inner_steps=(0, 0, 0, 0), window=50):
     return Config(writes)
 
 
-def run(config, placed, lines):
-    wheel = Wheel(config)
+def run(config, placed, lines, depth=1):
+    wheel = Wheel(config, depth)
     tracks = []
     for line in range(lines):
         segments = [0] * 8
@@ -79,7 +79,7 @@ def test_sector_pitch_move():
 def test_tie_order():
     config = identity_config()
     config.write(0x0110, 4000)
-    wheel = Wheel(config)
+    wheel = Wheel(config, 2)
     store_entry(wheel, 1, 6, 0, 0, 0, -3990)
     store_entry(wheel, 1, 4, 1, 1, 7, 3990)
     found = wheel.match(1, seed(5, 0), (0, 50, 0))
@@ -100,7 +100,7 @@ def test_tie_order():
 
 
 def test_window_depth_and_threshold():
-    wheel = Wheel(identity_config())
+    wheel = Wheel(identity_config(), 2)
     store_entry(wheel, 1, 5, 0, 1, 6, 100)
     assert wheel.match(1, seed(5, 0), (100, 50, 0)) is None
     store_entry(wheel, 1, 5, 0, 1, 7, 100, angle=257)
@@ -142,8 +142,20 @@ def test_boundary_pair_once():
 def test_mb3_mb4_without_mb2():
     placed = {2: {(2, 1): segment_word(2, 3, 1000, 0)},
               30: {(3, 0): segment_word(2, 6, 1000, 0)}}
-    tracks = run(identity_config(inner_steps=(0, 0, -200, 0)), placed, 100)
+    tracks = run(identity_config(inner_steps=(0, 0, -200, 0)), placed, 100, depth=2)
     assert tracks == [(53, 1, track_word(2, 3, 0, 0xC, 800, 0, 2, 9, 1), 0)]
+
+
+def test_mb4_seed_with_next_sector_mb3():
+    placed = {2: {(3, 0): segment_word(2, 6, 4010, 0)},
+              3: {(2, 1): segment_word(3, 3, -3990, 0)}}
+    tracks = run(identity_config(inner_steps=(0, 0, -200, 0)), placed, 80)
+    assert len(tracks) == 1
+    line, valid, first, second = tracks[0]
+    assert (valid, second) == (1, 0)
+    assert (first >> 37) & 0xF == 0xC
+    assert (first >> 42) & 0x3 == 3
+    assert (first >> 22) & 0x7FFF == 3810
 
 
 def test_wrap_edge_keeps_sector_0():

@@ -2,7 +2,7 @@ import sys
 from collections import Counter, namedtuple
 from pathlib import Path
 
-DEPTH = 2
+DEPTH = 1
 FRAME_LENGTH = 28
 SECTORS = 12
 

@@ -1,7 +1,7 @@
 module tse_station
   import tse_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 2
+  parameter int WINDOW_DEPTH = 1
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
