@@ -1,0 +1,170 @@
+# tools and kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+# fixed thread count, so that runs repeat
+THREADS := 4
+FLAVOURS ?= LVT RVT
+
+# ABC's delay target. At the period (891 ps) the partition missed by 194 ps
+# before placement; at 60% of it, it met with 88 ps to spare.
+ABC_TARGET ?= 540
+
+BUILD ?= build
+LIB_DIR ?= $(BUILD)/platform/lib
+export FLOW_HOME PLATFORM_DIR LIB_DIR THREADS FLAVOURS
+
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all libraries synth-station floorplan-station pdn-station place-station station-sizes \
+  check-floorplan early early-station early-top bench model ci ci-function ci-station-design clean-station FORCE
+
+all: place-station
+
+# run-time copies of the kit's compressed Liberty
+KIT_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_*_nldm_2*.lib.gz)
+LIBERTY := $(patsubst $(PLATFORM_DIR)/lib/NLDM/%.gz,$(LIB_DIR)/%,$(KIT_LIBERTY))
+SRAM_POWER_VIEWS := $(LIB_DIR)/fakeram7_256x32.power.lib $(LIB_DIR)/fakeram_256x64.power.lib
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(LIB_DIR)/%.power.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/common/sram_power_view.tcl
+	@mkdir -p $(@D)
+	tclsh flow/common/sram_power_view.tcl $< $@
+
+libraries: $(LIBERTY) $(SRAM_POWER_VIEWS)
+
+FORCE:
+
+# A stage is redone when its inputs' content changes, not their dates: its
+# stamp holds their hash and is rewritten only when the hash changes.
+TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null)
+
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2) $(TOOL_VERSIONS)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# partition
+STATION := $(BUILD)/tse_station
+STATION_DESIGN := designs/tse_station.json
+STATION_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(STATION_DESIGN)"))["files"]))')
+STATION_SDC := constraints/tse_station.func.sdc
+OPENROAD_COMMON := flow/common/platform.tcl flow/common/read_design.tcl
+STATION_ENV = DESIGN=tse_station REPORT_DIR=$(STATION)/reports SDC=$(STATION_SDC)
+
+define run_stage
+	@mkdir -p $(STATION)/logs $(STATION)/reports
+	$(1) > $(STATION)/logs/$(2).log 2>&1 || { tail -20 $(STATION)/logs/$(2).log; exit 1; }
+endef
+
+$(STATION)/synth.stamp: FORCE
+	$(call stamp,$(STATION_RTL) flow/tse_station/synth.tcl flow/common/platform.tcl,$(FLAVOURS) $(ABC_TARGET))
+
+$(STATION)/1_synth.v: $(STATION)/synth.stamp | $(LIBERTY)
+	$(call run_stage,$(STATION_ENV) NETLIST=$@ TMPDIR=/tmp WINDOW_DEPTH= ABC_TARGET=$(ABC_TARGET) \
+	  RTL_FILES="$(STATION_RTL)" $(YOSYS) -c flow/tse_station/synth.tcl,1_synth)
+
+$(STATION)/floorplan.stamp: $(STATION)/1_synth.v FORCE
+	$(call stamp,$< $(STATION_SDC) flow/tse_station/floorplan.tcl $(OPENROAD_COMMON),)
+
+$(STATION)/2_floorplan.odb: $(STATION)/floorplan.stamp | $(LIBERTY)
+	$(call run_stage,$(STATION_ENV) NETLIST=$(STATION)/1_synth.v DATABASE=$@ \
+	  $(OPENROAD_RUN) flow/tse_station/floorplan.tcl,2_floorplan)
+
+$(STATION)/pdn.stamp: $(STATION)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/tse_station/pdn.tcl $(OPENROAD_COMMON),)
+
+$(STATION)/3_pdn.odb: $(STATION)/pdn.stamp | $(LIBERTY)
+	$(call run_stage,$(STATION_ENV) FLOORPLAN=$(STATION)/2_floorplan.odb DATABASE=$@ \
+	  $(OPENROAD_RUN) flow/tse_station/pdn.tcl,3_pdn)
+
+$(STATION)/place.stamp: $(STATION)/3_pdn.odb FORCE
+	$(call stamp,$< $(STATION_SDC) flow/tse_station/place.tcl $(OPENROAD_COMMON),)
+
+$(STATION)/4_place.odb: $(STATION)/place.stamp | $(LIBERTY)
+	$(call run_stage,$(STATION_ENV) POWER_GRID=$(STATION)/3_pdn.odb DATABASE=$@ \
+	  $(OPENROAD_RUN) flow/tse_station/place.tcl,4_place)
+
+synth-station: $(STATION)/1_synth.v
+floorplan-station: $(STATION)/2_floorplan.odb
+pdn-station: $(STATION)/3_pdn.odb
+place-station: $(STATION)/4_place.odb
+
+# cell counts for each candidate window depth
+DEPTHS := 1 2 3
+
+$(STATION)/depth%/1_synth.v: $(STATION)/synth.stamp | $(LIBERTY)
+	@mkdir -p $(@D)
+	DESIGN=tse_station REPORT_DIR=$(@D) NETLIST=$@ TMPDIR=/tmp WINDOW_DEPTH=$* ABC_TARGET=$(ABC_TARGET) \
+	  RTL_FILES="$(STATION_RTL)" $(YOSYS) -c flow/tse_station/synth.tcl > $(@D)/synth.log 2>&1
+
+$(STATION)/sizes.txt: $(foreach depth,$(DEPTHS),$(STATION)/depth$(depth)/1_synth.v) flow/common/cell_counts.tcl
+	tclsh flow/common/cell_counts.tcl $(foreach depth,$(DEPTHS),$(STATION)/depth$(depth)/synth_stat.txt) > $@
+	cat $@
+
+station-sizes: $(STATION)/sizes.txt
+
+# floorplan and scan targets of the placed partition
+check-floorplan: $(STATION)/4_place.odb
+	DATABASE=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(STATION)/logs/check_floorplan.log | grep -E '^(pass|FAIL|note)'
+
+# shared with the top flow
+STATION_BUILD := $(STATION)
+STATION_ODB := $(STATION)/4_place.odb
+TSE_BUILD := $(BUILD)/tse
+TSE_SDC := constraints/tse.func.sdc
+TOP_NETLIST := $(TSE_BUILD)/1_synth.v
+-include flow/tse.mk
+
+# constraints and taps before routing
+early: early-station early-top
+
+early-station: $(STATION)/4_place.odb $(SRAM_POWER_VIEWS)
+	$(SIGNOFF) run signoff/tse_station.toml --early $< --out $(BUILD)/signoff/tse_station.early
+
+# the partition's views that signoff/tse.toml names
+STATION_VIEW_FILES := $(foreach corner,SS TT FF,$(STATION)/views/tse_station_$(corner).lib) $(STATION)/views/tse_station.lef
+
+early-top: $(TOP_NETLIST) $(STATION_VIEW_FILES) $(SRAM_POWER_VIEWS)
+	$(SIGNOFF) run signoff/tse.toml --early $< --out $(BUILD)/signoff/tse.early
+
+# testbench and reference model
+-include tb/bench.mk
+
+model:
+	@if [ -d model ]; then $(PYTHON) model/test_model.py; fi
+
+# continuous integration, every step run
+CI_STEPS := ci-function ci-station-design place-station early-station early-top check-floorplan
+
+ci-function:
+	$(SIGNOFF) run signoff/tse.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/tse.function
+
+ci-station-design:
+	$(SIGNOFF) run signoff/tse_station.toml --only lock,design --out $(BUILD)/signoff/tse_station.function
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean-station:
+	rm -rf $(STATION)

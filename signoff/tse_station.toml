@@ -1,0 +1,50 @@
+include = "signoff/tse_station.limits.toml"
+design = "designs/tse_station.json"
+
+[files]
+synth = "build/tse_station/1_synth.v"
+odb = "build/tse_station/6_final.odb"
+gds = "build/tse_station/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tse_station.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tse_station.shift.sdc"]
+
+# 864 ps between registers of two placements: 304 ps inside each partition
+# and 256 ps for the top's wire, longest from MB2 to MB3 across the spine.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Sign-off adds the specification's figure for each SRAM, so it reads views
+# without the kit's internal power.
+[[macro]]
+name = "fakeram7_256x32"
+lib = { typical = "build/platform/lib/fakeram7_256x32.power.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+lib = { typical = "build/platform/lib/fakeram_256x64.power.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
