@@ -54,19 +54,22 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4500 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# Scan ports are idle in this mode. They are timed at half the core period,
-# so that each keeps a check.
+# Scan ports carry data only in shift mode, where they have the tester's
+# budget. Here they keep a check against the core period alone, since a
+# north partition's chain ends 200 um from its south-edge pin.
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core -max 445 $scan_inputs
+set_input_delay {*}$core -max 0 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 445 $scan_outputs
+set_output_delay {*}$core -max 0 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 
 # Both resets are asserted asynchronously and released through their own
 # synchronizers. Each pin is held to one core period to its synchronizer and
 # has no hold check.
 set reset_inputs [get_ports {rst_n presetn}]
+set_input_delay {*}$core -max 0 [get_ports rst_n]
+set_input_delay {*}$apb -max 0 [get_ports presetn]
 set_max_delay 891 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

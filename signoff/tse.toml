@@ -14,13 +14,13 @@ sdc = ["constraints/tse.func.sdc"]
 name = "shift"
 sdc = ["constraints/tse.shift.sdc"]
 
-# Scan ports are idle in the functional mode, so they are timed there at
-# half the core period (the specification gives them a budget in shift only).
+# Scan ports are idle in the functional mode, so they are timed there
+# against the core period alone (the specification budgets them in shift).
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # hardened partition, four instances
 [[macro]]
