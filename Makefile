@@ -24,7 +24,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all libraries synth-station floorplan-station pdn-station place-station station-sizes \
-  check-floorplan early early-station early-top bench model ci ci-function ci-station-design clean-station FORCE
+  check-floorplan scan-shift early early-station early-top bench model ci ci-function ci-station-design clean-station FORCE
 
 all: place-station
 
@@ -61,6 +61,7 @@ STATION_DESIGN := designs/tse_station.json
 STATION_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(STATION_DESIGN)"))["files"]))')
 STATION_SDC := constraints/tse_station.func.sdc
 OPENROAD_COMMON := flow/common/platform.tcl flow/common/read_design.tcl
+SCAN_TCL := flow/common/scan.tcl
 STATION_ENV = DESIGN=tse_station REPORT_DIR=$(STATION)/reports SDC=$(STATION_SDC)
 
 define run_stage
@@ -76,7 +77,7 @@ $(STATION)/1_synth.v: $(STATION)/synth.stamp | $(LIBERTY)
 	  RTL_FILES="$(STATION_RTL)" $(YOSYS) -c flow/tse_station/synth.tcl,1_synth)
 
 $(STATION)/floorplan.stamp: $(STATION)/1_synth.v FORCE
-	$(call stamp,$< $(STATION_SDC) flow/tse_station/floorplan.tcl $(OPENROAD_COMMON),)
+	$(call stamp,$< $(STATION_SDC) flow/tse_station/floorplan.tcl $(SCAN_TCL) $(OPENROAD_COMMON),)
 
 $(STATION)/2_floorplan.odb: $(STATION)/floorplan.stamp | $(LIBERTY)
 	$(call run_stage,$(STATION_ENV) NETLIST=$(STATION)/1_synth.v DATABASE=$@ \
@@ -90,7 +91,7 @@ $(STATION)/3_pdn.odb: $(STATION)/pdn.stamp | $(LIBERTY)
 	  $(OPENROAD_RUN) flow/tse_station/pdn.tcl,3_pdn)
 
 $(STATION)/place.stamp: $(STATION)/3_pdn.odb FORCE
-	$(call stamp,$< $(STATION_SDC) flow/tse_station/place.tcl $(OPENROAD_COMMON),)
+	$(call stamp,$< $(STATION_SDC) flow/tse_station/place.tcl $(SCAN_TCL) $(OPENROAD_COMMON),)
 
 $(STATION)/4_place.odb: $(STATION)/place.stamp | $(LIBERTY)
 	$(call run_stage,$(STATION_ENV) POWER_GRID=$(STATION)/3_pdn.odb DATABASE=$@ \
@@ -118,6 +119,14 @@ station-sizes: $(STATION)/sizes.txt
 # floorplan and scan targets of the placed partition
 check-floorplan: $(STATION)/4_place.odb
 	DATABASE=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(STATION)/logs/check_floorplan.log | grep -E '^(pass|FAIL|note)'
+
+# scan shift through every chain of the placed partition, in Verilator
+SCAN_BUILD := $(BUILD)/scan
+SCAN_MODELS := $(wildcard tb/models/*.sv)
+
+scan-shift: $(STATION)/4_place.odb | $(LIBERTY)
+	$(PYTHON) scripts/scan_shift.py --database $< --chains $(STATION)/reports/scan_chains.txt --top tse_station \
+	  --work $(SCAN_BUILD)/tse_station --threads $(THREADS) --models $(SCAN_MODELS)
 
 # shared with the top flow
 STATION_BUILD := $(STATION)

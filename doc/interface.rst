@@ -209,8 +209,8 @@ Partition ports (``tse_station``)
      - 
    * - ``scan_in``, ``scan_out``
      - 2
-     - in, ou
-     - t
+     - in, out
+     - two chains, stitched after placement
 
 ``cfg_addr`` targets: 0 alignment table, 1 extrapolation table, 2 registers.
 The copy bit selects which lane's table a read returns. A write always goes to

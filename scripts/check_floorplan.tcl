@@ -191,54 +191,158 @@ foreach name {VDD VSS} {
 }
 result supply_pins [expr {[lsort -unique $supply_layers] eq "M6"}] "VDD and VSS pins on [lsort -unique $supply_layers]"
 
-# scan chains: each scan input runs through scan flops to its scan output
-set flops 0
-set scan_flops 0
+# scan: every flop but the reset synchronizers' stages is a scan flop
+source flow/common/scan.tcl
+set scan_flops {}
+set plain_flops {}
 foreach cell $cells {
   set master [[$cell getMaster] getName]
   if {[string match SDFH* $master]} {
-    incr scan_flops
-  }
-  if {[string match SDFH* $master] || [string match DFFHQN* $master]} {
-    incr flops
+    lappend scan_flops $cell
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master] && ![string match DFFASRHQN* $master]} {
+    lappend plain_flops $cell
   }
 }
-if {$scan_flops == 0} {
-  puts "note chains: unstitched, $flops flops, no scan flop yet"
-} else {
-  set chained 0
-  foreach bterm [$block getBTerms] {
-    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+result scan_flops [expr {[llength $scan_flops] > 0 && ![llength $plain_flops]}] \
+  "[llength $scan_flops] scan flops, [llength $plain_flops] other flops [lmap cell [lrange $plain_flops 0 2] {$cell getName}]"
+
+proc repeater {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+# the input port behind a pin, through buffers and inverter pairs
+proc source_port {iterm} {
+  set net [$iterm getNet]
+  set inverted 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && !$inverted} {
+        return [$bterm getName]
+      }
+    }
+    set driver [scan_cell_driver $net]
+    if {$driver eq "NULL" || ![repeater [$driver getInst]]} {
+      break
+    }
+    set inverted [expr {$inverted ^ [string match INV* [[[$driver getInst] getMaster] getName]]}]
+    set net [[lindex [scan_signal_inputs [$driver getInst]] 0] getNet]
+  }
+  return ""
+}
+
+set enables 0
+set wrong_enable {}
+foreach cell $cells {
+  if {[regexp {^(SDFH|ICG)} [[$cell getMaster] getName]]} {
+    incr enables
+    if {[source_port [$cell findITerm SE]] ne "scan_en"} {
+      lappend wrong_enable [$cell getName]
+    }
+  }
+}
+result scan_enable [expr {![llength $wrong_enable]}] \
+  "[expr {$enables - [llength $wrong_enable]}] of $enables SE pins from scan_en [lrange $wrong_enable 0 2]"
+
+# The scan inputs and scan_out ports that a net reaches through buffers and
+# inverters, each with the inversions on its way.
+proc chain_next {net} {
+  set found {}
+  set pending [list $net 0]
+  while {[llength $pending]} {
+    set pending [lassign $pending net inverted]
+    if {$net eq "NULL"} {
       continue
     }
-    set net [$bterm getNet]
-    set length 0
-    set ends ""
-    while {$net ne "NULL" && $length <= $flops} {
-      set next "NULL"
-      set through "NULL"
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [$iterm getInst]
-        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
-          set through [$iterm getInst]
-        }
-      }
-      if {$next ne "NULL"} {
-        incr length
-        set net [[$next findITerm QN] getNet]
-      } elseif {$through ne "NULL"} {
-        set net [[$through findITerm Y] getNet]
-      } else {
-        set ends [lmap port [$net getBTerms] {$port getName}]
-        break
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list [$bterm getName] $inverted]
       }
     }
-    result chain/$chain [expr {"scan_out\[$chain\]" in $ends}] "$length flops, ends at [expr {$ends eq "" ? "nothing" : $ends}]"
-    incr chained $length
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list $inst $inverted]
+      } elseif {[repeater $inst]} {
+        set inverting [string match INV* [[$inst getMaster] getName]]
+        lappend pending [[$inst getFirstOutput] getNet] [expr {$inverted ^ $inverting}]
+      }
+    }
   }
-  result chains_complete [expr {$chained == $flops}] "$chained of $flops flops in chains"
+  return $found
+}
+
+# chains: from each scan_in port through SI and QN to its own scan_out port
+array set visits {}
+set lengths {}
+foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} $bterm -> chain]} {
+    continue
+  }
+  set net [[$block findBTerm $bterm] getNet]
+  set length 0
+  set inversions 0
+  set clocks {}
+  set ends "nothing"
+  set last ""
+  set problem ""
+  while {$problem eq ""} {
+    set next [chain_next $net]
+    if {[llength $next] != 1} {
+      set problem "[llength $next] scan inputs or outputs after [expr {$last eq "" ? $bterm : [$last getName]}]"
+      break
+    }
+    lassign [lindex $next 0] item inverted
+    set inversions [expr {$inversions + $inverted}]
+    if {[string match scan_out* $item]} {
+      set ends $item
+      break
+    }
+    if {[incr visits($item)] > 1} {
+      set problem "[$item getName] reached twice"
+      break
+    }
+    incr length
+    incr inversions
+    set last $item
+    set clock [scan_clock_root [$item findITerm CLK]]
+    if {$clock ni $clocks} {
+      lappend clocks $clock
+    }
+    set net [[$item findITerm QN] getNet]
+  }
+  set detail "$length flops on [join $clocks {, }], [expr {$inversions % 2 ? "inverting" : "not inverting"}], ends at $ends"
+  if {$problem ne ""} {
+    set detail "$problem; $detail"
+  }
+  set passed [expr {$problem eq "" && $ends eq "scan_out\[$chain\]" && [llength $clocks] == 1}]
+  if {$passed && [scan_captures_crossing $last [lindex $clocks 0]]} {
+    set passed 0
+    append detail ", last flop captures from another clock"
+  }
+  result chain/$chain $passed $detail
+  if {[llength $clocks] == 1} {
+    dict lappend lengths [lindex $clocks 0] $length
+  }
+}
+
+set chained 0
+set repeated 0
+foreach {flop count} [array get visits] {
+  incr chained
+  if {$count > 1} {
+    incr repeated
+  }
+}
+result chains_complete [expr {$chained == [llength $scan_flops] && $repeated == 0}] \
+  "$chained of [llength $scan_flops] scan flops on a chain, $repeated on more than one"
+
+# balanced lengths among the chains of each clock
+dict for {clock counts} $lengths {
+  set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+  result chain_balance/$clock [expr {$spread <= 1}] "lengths [join $counts {, }]"
 }
 
 if {$failures} {

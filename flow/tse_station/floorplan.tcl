@@ -213,10 +213,15 @@ foreach first $column {
   }
 }
 
+# scan flops in place of plain ones, stitched after global placement
+source flow/common/scan.tcl
+set scan_flops [scan_swap_flops scan_en]
+
 # report
 set channel [open $reports/floorplan.txt w]
 puts $channel [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 puts $channel [format "cells %.1f um2 (%d flops), scan %.1f um2, final estimate %.1f um2" $cell_area $flops $scan_area $final_cell_area]
+puts $channel "scan flops $scan_flops, scan inputs open until placement"
 puts $channel [format "macros %.1f um2, utilization now %.1f%%, final estimate %.1f%%" $macro_area \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
   [expr {100 * ($final_cell_area + $macro_area) / ($core_width * $core_height)}]]

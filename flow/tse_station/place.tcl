@@ -13,10 +13,19 @@ set block [ord::get_db_block]
 # global placement, with room in each bin for scan, tree and hold buffers
 global_placement -timing_driven -density 0.62
 
+# scan chains by location, before repair buffers their nets
+source flow/common/scan.tcl
+scan_stitch {{scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk}} $reports/scan_chains.txt
+
 # port buffers and electrical repair
+# The functional constraints hold the scan enable low, and buffer_ports and
+# repair_design pass over a constant net, so it is freed while its port
+# buffer and the tree to every scan flop are built.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_tag
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # An output register far from its pin can miss the 304 ps budget through
 # the inverter behind its QN, so setup is repaired before legalization, with
