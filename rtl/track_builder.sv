@@ -55,19 +55,26 @@ module track_builder
   function automatic logic [WIDE_W-1:0] move_estimate(
     input logic [PRED_POS_W-1:0] estimate,
     input logic [1:0]            offset,
-    input logic [PITCH_W-1:0]    pitch
+    input logic [WIDE_W-1:0]     plus,
+    input logic [WIDE_W-1:0]     minus
   );
+    logic [WIDE_W-1:0] move;
+    move = '0;
     if (offset == 2'd2) begin
-      return widen(estimate) + $signed({4'b0000, pitch});
+      move = plus;
     end else if (offset == 2'd1) begin
-      return widen(estimate) - $signed({4'b0000, pitch});
+      move = minus;
     end
-    return widen(estimate);
+    return widen(estimate) + move;
   endfunction
 
   function automatic logic [7:0] lowest(input logic [7:0] bits);
     return bits & ~(bits - 8'd1);
   endfunction
+
+  // MB2 pitch with both signs
+  logic [WIDE_W-1:0]     pitch_plus;
+  logic [WIDE_W-1:0]     pitch_minus;
 
   // candidates, one per seed, in the edge-15 cycle (next) and as registered
   // at edges 15 and 16 (the edge-16 copy without distances)
@@ -108,6 +115,8 @@ module track_builder
   logic [7:0]            next_nearer [4][8];
   logic [7:0]            nearer [4][8];
   logic [7:0]            connected [8];
+  logic [7:0]            next_same [8][4];
+  logic [7:0]            same [8][4];
 
   // groups of the cycle, registered at edge 17
   logic                  leader [8];
@@ -131,6 +140,7 @@ module track_builder
   logic [PRED_POS_W-1:0] group_mb2_moved [8];
   logic [PRED_POS_W-1:0] group_mb3 [8];
   logic [7:0]            merged [8];
+  logic [7:0]            group_winner [8][4];
   logic                  wrapped [8];
   logic                  hold [8];
 
@@ -153,6 +163,19 @@ module track_builder
   logic [TAG_W-1:0]      record_tag;
   logic [TAG_W-1:0]      next_record_tag;
   logic [15:0]           frame_delay;
+
+  // The sequencer's pitch register sits by the configuration pins, so the
+  // builder keeps its own copy. A pitch write reaches it one cycle later,
+  // still between the write's request and acknowledge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pitch_plus <= WIDE_W'(PITCH_RESET);
+      pitch_minus <= -WIDE_W'(PITCH_RESET);
+    end else begin
+      pitch_plus <= WIDE_W'(mb2_pitch);
+      pitch_minus <= -WIDE_W'(mb2_pitch);
+    end
+  end
 
   // edge 15: one candidate per seed
   for (genvar i = 0; i < 8; i++) begin : g_candidate
@@ -200,18 +223,18 @@ module track_builder
         next_mb2[i] = mb2_record_position[LANE];
       end else if (STATION == 1) begin
         next_mb2[i] = {{(PRED_POS_W - POS_W){mb2_seed_position[LANE][POS_W-1]}}, mb2_seed_position[LANE]};
-        next_mb3[i] = move_estimate(mb3_record_estimate[LANE], mb3_record_offset[LANE], mb2_pitch);
+        next_mb3[i] = move_estimate(mb3_record_estimate[LANE], mb3_record_offset[LANE], pitch_plus, pitch_minus);
       end else if (STATION == 2) begin
         next_mb2[i] = mb2_record_position[2 + LANE];
         next_mb3[i] = widen(mb3_seed_estimate[LANE]);
       end else begin
-        next_mb3[i] = move_estimate(mb3_record_estimate[2 + LANE], mb3_record_offset[2 + LANE], mb2_pitch);
+        next_mb3[i] = move_estimate(mb3_record_estimate[2 + LANE], mb3_record_offset[2 + LANE], pitch_plus, pitch_minus);
       end
 
       // MB2 position in the previous sector, for a merge across cycles
       next_mb2_moved[i] = '0;
       if (STATION < 3) begin
-        next_mb2_moved[i] = widen(next_mb2[i]) + $signed({4'b0000, mb2_pitch});
+        next_mb2_moved[i] = widen(next_mb2[i]) + pitch_plus;
       end
     end
   end
@@ -299,6 +322,19 @@ module track_builder
     end
   end
 
+  // Each new candidate's entries are compared with those of the candidates
+  // now forming groups, a stage ahead of the merge across cycles.
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      for (int t = 0; t < 4; t++) begin
+        for (int w = 0; w < 8; w++) begin
+          next_same[c][t][w] = candidate_present[c][t] && late_present[w][t]
+                               && candidate_id[c][t] == late_id[w][t];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       if (!rst_n) begin
@@ -315,6 +351,7 @@ module track_builder
           late_id[i][t] <= '0;
           late_quality[i][t] <= '0;
           nearer[t][i] <= '0;
+          same[i][t] <= '0;
         end
       end else begin
         late_valid[i] <= candidate_valid[i];
@@ -330,6 +367,7 @@ module track_builder
           late_id[i][t] <= candidate_id[i][t];
           late_quality[i][t] <= candidate_quality[i][t];
           nearer[t][i] <= next_nearer[t][i];
+          same[i][t] <= next_same[i][t];
         end
       end
     end
@@ -416,8 +454,9 @@ module track_builder
   end
 
   // New groups that share a segment with a group about to be held are merged
-  // into the lowest-index one. The test is made on the candidates while the
-  // new groups form, since each group entry is its winning candidate's entry.
+  // into the lowest-index one. A group's entry in a station is its winning
+  // candidate's entry, so the test reads the winners of both cycles and the
+  // segment comparisons made one stage earlier.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic [7:0] shared;
@@ -425,7 +464,7 @@ module track_builder
         shared[i] = 1'b0;
         for (int t = 0; t < 4; t++) begin
           for (int c = 0; c < 8; c++) begin
-            if (winner[j][t][c] && group_present[i][t] && late_id[c][t] == group_id[i][t]) begin
+            if (winner[j][t][c] && |(group_winner[i][t] & same[c][t])) begin
               shared[i] = 1'b1;
             end
           end
@@ -454,6 +493,7 @@ module track_builder
         for (int t = 0; t < 4; t++) begin
           group_id[i][t] <= '0;
           group_quality[i][t] <= '0;
+          group_winner[i][t] <= '0;
         end
       end else begin
         group_valid[i] <= leader[i];
@@ -468,6 +508,7 @@ module track_builder
         for (int t = 0; t < 4; t++) begin
           group_id[i][t] <= next_group_id[i][t];
           group_quality[i][t] <= next_group_quality[i][t];
+          group_winner[i][t] <= winner[i][t];
         end
       end
     end

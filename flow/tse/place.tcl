@@ -197,6 +197,12 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_tag
 repair_design
 repair_tie_fanout -separation 0.5 [join $tie_low /]
 repair_tie_fanout -separation 0.5 [join $tie_high /]
+
+# Setup repair by sizing, buffering and swaps among the flavours read (LVT
+# and RVT, no SLVT). It aims 45 ps (5% of the period) past zero, since the
+# clock tree and the routed wires take slack that placement does not see.
+# New buffers then take the region that they stand in.
+repair_timing -setup -setup_margin 45
 regroup_by_location
 
 # detailed placement

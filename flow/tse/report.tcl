@@ -11,7 +11,7 @@ set stage $::env(STAGE)
 # timing at the slow corner, before the clock tree
 estimate_parasitics -placement
 check_constrained $reports/${stage}_check_setup.txt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $reports/${stage}_setup.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $reports/${stage}_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/${stage}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 
@@ -22,10 +22,14 @@ foreach clock {clk pclk} {
 }
 puts $channel [format "setup wns %.1f ps, tns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $channel [format "setup failing endpoints %d" [sta::endpoint_violation_count max]]
 puts $channel [format "hold wns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # spine cells by flavour, taps left out, against the area of the rows
 set flavour_cells {}
+dict for {flavour tag} $flavour_tags {
+  dict set flavour_cells $tag 0
+}
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
