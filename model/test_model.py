@@ -111,6 +111,33 @@ def test_window_depth_and_threshold():
     assert wheel.match(1, seed(5, 0), (100, 50, 0)).distance == 50
 
 
+def test_window_edges_every_order():
+    config = identity_config()
+    config.write(0x0110, 3000)
+    for offset, move in ((0, 0), (1, -3000), (2, 3000)):
+        sector = (5, 4, 6)[offset]
+        for difference in (40, -40, 41, -41):
+            wheel = Wheel(config)
+            store_entry(wheel, 1, sector, 1, 0, 0, 100 + difference - move)
+            found = wheel.match(1, seed(5, 0), (100, 40, 0))
+            assert (found is None) == (abs(difference) == 41)
+            if found:
+                assert (found.offset, found.position, found.distance) == (offset, 100 + difference, 40)
+
+
+def test_short_pitch_offset_order():
+    config = identity_config()
+    config.write(0x0110, 3000)
+    wheel = Wheel(config)
+    store_entry(wheel, 1, 4, 0, 0, 0, 3007, quality=2)
+    store_entry(wheel, 1, 6, 1, 0, 0, -3007, quality=6)
+    found = wheel.match(1, seed(5, 0), (0, 40, 0))
+    assert (found.sector, found.offset, found.position, found.quality) == (4, 1, 7, 2)
+    store_entry(wheel, 1, 6, 1, 0, 0, -3006, quality=6)
+    found = wheel.match(1, seed(5, 0), (0, 40, 0))
+    assert (found.sector, found.offset, found.position, found.quality) == (6, 2, -6, 6)
+
+
 def test_cancellation_tie_to_west():
     wheel = Wheel(identity_config())
     own_half = 1 << 31 | 3 << 27 | 100 << 12 | 0x46 << 4 | 0x3
