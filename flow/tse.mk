@@ -38,7 +38,7 @@ $(TOP_NETLIST): $(TSE_BUILD)/synth.stamp | $(LIBERTY)
 
 $(TSE_BUILD)/floorplan.stamp: $(TOP_NETLIST) $(STATION_LEF) $(STATION_LIBS) FORCE
 	$(call stamp,$< $(STATION_LEF) $(STATION_LIBS) $(TSE_SDC) flow/tse/floorplan.tcl flow/tse/load.tcl \
-	  $(OPENROAD_COMMON),)
+	  $(SCAN_TCL) $(OPENROAD_COMMON),)
 
 $(TSE_BUILD)/2_floorplan.odb: $(TSE_BUILD)/floorplan.stamp
 	$(call run_top_stage,$(TSE_ENV) NETLIST=$(TOP_NETLIST) DATABASE=$@ \
@@ -53,7 +53,7 @@ $(TSE_BUILD)/3_pdn.odb: $(TSE_BUILD)/pdn.stamp
 
 $(TSE_BUILD)/place.stamp: $(TSE_BUILD)/3_pdn.odb FORCE
 	$(call stamp,$< $(STATION_LIBS) $(TSE_SDC) flow/tse/place.tcl flow/tse/report.tcl flow/tse/load.tcl \
-	  $(OPENROAD_COMMON),)
+	  $(SCAN_TCL) $(OPENROAD_COMMON),)
 
 # the timing report reads the placed database in a session of its own
 $(TSE_BUILD)/4_place.odb: $(TSE_BUILD)/place.stamp

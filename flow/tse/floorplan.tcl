@@ -130,4 +130,8 @@ foreach name [lsort [dict keys $placements]] {
 }
 close $report
 
+# scan flops in place of the plain ones, stitched after global placement
+source flow/common/scan.tcl
+scan_swap_flops scan_en
+
 write_stage $::env(DATABASE)

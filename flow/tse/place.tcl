@@ -5,7 +5,12 @@ read_db $::env(POWER_GRID)
 read_top_timing
 read_top_constraints
 set_parasitic_estimates
-foreach pattern $dont_use {
+# Synthesis maps no scan flop. Once the flops are swapped, repair may size
+# the SDFH twins, whose x1 is about 45 ps slower from clock to QN than a
+# plain flop.
+set dont_use_swapped [lsearch -all -inline -not -exact $dont_use SDF*]
+lappend dont_use_swapped SDFL*
+foreach pattern $dont_use_swapped {
   set_dont_use [get_lib_cells $pattern]
 }
 set block [ord::get_db_block]
@@ -191,6 +196,10 @@ proc regroup_by_location {} {
 # that join no region, and the placer then spreads them over the partitions.
 global_placement -density 0.6 -pad_left 1 -pad_right 1
 
+# spine chains, one a clock
+source flow/common/scan.tcl
+scan_stitch {{scan_in[8] scan_out[8] clk} {scan_in[9] scan_out[9] pclk}} $reports/scan_chains.txt
+
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_tag
@@ -202,6 +211,9 @@ repair_tie_fanout -separation 0.5 [join $tie_high /]
 # and RVT, no SLVT). It aims 45 ps (5% of the period) past zero, since the
 # clock tree and the routed wires take slack that placement does not see.
 # New buffers then take the region that they stand in.
+# The test controls are held again first, so that the scan enable's tree to
+# every SE pin does not take the repair's effort from functional paths.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 45
 regroup_by_location
 
