@@ -493,20 +493,24 @@ channels between partitions are at most 10 um wide.
 Sizes
 ~~~~~
 
-================================ ============= ======================================
-Item                             Value         Derivation
-================================ ============= ======================================
-partition cells (plan)           26,000        about 0.14 um2 each, 3,640 um2
-partition SRAM area              2,107 um2     2 x 8.36 x 42 + 2 x 16.72 x 42
-partition core at 54%            10,640 um2    (3,640 + 2,107) / 0.54
-partition height                 180 um        SRAM column 4 x 42 um plus rows and halos
-partition width                  59 um         core area over height
-spine width                      40 um         south and north pin counts, vertical wiring
-die                              158 x 370 um  two partition widths plus spine; two heights plus channel
-================================ ============= ======================================
+The plan sized the partition for 26,000 placed cells. The first synthesis
+gave about 33,000 at D = 1 (runs/ gives the counts), and the outline follows
+the netlist, with the SRAM column setting the height:
 
-The first synthesis fixes the partition width; runs/ gives the measured
-figures.
+================================ ================ =========================================
+Item                             Value            Derivation
+================================ ================ =========================================
+SRAM area                        2,107 um2        2 x 8.36 x 42 + 2 x 16.72 x 42
+standard cells after placement   5,167 um2        33,270 cells with scan flops
+final cell area (estimate)       5,818 um2        scan flops plus 15% for tree, hold, repair
+core at 54%                      14,680 um2       (5,818 + 2,107) / 0.54
+partition height                 170.4 um         SRAM column 4 x 42 um, one M4 pitch, rows
+partition width                  89.4 um          core area over core height, plus the edge
+spine width                      40 um            south and north pin counts, vertical wiring
+channel between rows             5.0 um           north row on the M4 track grid
+die                              218.8 x 345.8 um two partition widths plus the spine;
+                                                  two heights plus the channel
+================================ ================ =========================================
 
 Clocking
 --------

@@ -1,0 +1,100 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. WNS,
+TNS and hold are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
+the specification's uncertainty; before the clock tree they use ideal clocks.
+Overflow and DRC are counted once routing exists. Area is standard-cell area
+without taps. The commit is the one whose files made the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Commit
+     - Record
+   * - depth sweep
+     - tse_station
+     - synthesis, D = 1, 2, 3
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 32,930 / 52,681 / 73,546 cells
+     - 2533832
+     - window_depth.rst
+   * - station D = 2
+     - tse_station
+     - placement
+     - +29.3
+     - 0
+     - --
+     - --
+     - --
+     - --
+     - before 8b7267a
+     - station_place.rst
+   * - station D = 1
+     - tse_station
+     - placement
+     - +33.7
+     - 0
+     - +5.8
+     - --
+     - --
+     - 4,654.7
+     - 2533832
+     - station_place.rst
+   * - station scan
+     - tse_station
+     - placement, chains stitched
+     - +34.8
+     - 0
+     - +11.8
+     - --
+     - --
+     - 5,166.6
+     - 6282497
+     - scan.rst
+   * - top trial
+     - tse
+     - placement, no repair
+     - -141.6
+     - -7,152.5
+     - +39.6
+     - --
+     - --
+     - 3,678.4 (spine)
+     - 99acbba
+     - top_place.rst
+   * - top repaired
+     - tse
+     - placement, repair
+     - +22.3
+     - 0
+     - --
+     - --
+     - --
+     - --
+     - baa8db5
+     - top_place.rst
+   * - top with scan
+     - tse
+     - placement, chains stitched
+     - -0.1
+     - -0.1
+     - +34.1
+     - --
+     - --
+     - 4,133.2 (spine)
+     - 6e85850
+     - top_place.rst
