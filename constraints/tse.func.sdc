@@ -55,13 +55,13 @@ set_output_delay {*}$apb -max 4500 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Scan ports carry data only in shift mode, where they have the tester's
-# budget. Here they keep a check against the core period alone, since a
-# north partition's chain ends 200 um from its south-edge pin.
+# budget. Here they keep a nominal 100 ps, since a north partition's chain
+# ends 200 um from its south-edge pin.
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core -max 0 $scan_inputs
+set_input_delay {*}$core -max 100 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 0 $scan_outputs
+set_output_delay {*}$core -max 100 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 
 # Both resets are asserted asynchronously and released through their own

@@ -51,9 +51,11 @@ add and saturate in ``track_builder``                          100 um from its a
 cross-cycle merge, ``group_id`` to ``merged``      -104.8      logic depth of the merge stage
 ================================================= =========== ==============================
 
-The scan ports now carry data only in shift mode, so their function-mode
-budget became zero (the core period alone). The other two need RTL and
-repair work; the next run records them.
+The scan ports carry data only in shift mode, so their function-mode budget
+became zero, and then a nominal 100 ps when sign-off's early check failed
+the zero (``[0, 0] ns as written at SS (max above 0)``); the placed result
+below is the same with either. The other two paths need RTL and repair work;
+the next runs record them.
 
 Repair and a shorter merge path
 -------------------------------
@@ -66,7 +68,7 @@ the cross-cycle share comparisons made one stage earlier with the group
 winners registered one-hot. Outputs stay cycle-exact (12 of 12 bench runs).
 
 =========================================== ========= =========== ======== ========
-Run (plain flops, scan ports at 0 budget)   WNS (ps)  TNS (ps)    failing  cells
+Run (plain flops)                           WNS (ps)  TNS (ps)    failing  cells
 =========================================== ========= =========== ======== ========
 before                                      -141.6    -6,872.8    252      27,631
 repair only, no margin, old RTL             -1.4      -2.6        3        27,632

@@ -14,13 +14,13 @@ sdc = ["constraints/tse.func.sdc"]
 name = "shift"
 sdc = ["constraints/tse.shift.sdc"]
 
-# Scan ports are idle in the functional mode, so they are timed there
-# against the core period alone (the specification budgets them in shift).
+# Scan ports carry no data in the functional mode, so they keep a nominal
+# 100 ps there (the specification budgets them in shift only).
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # hardened partition, four instances
 [[macro]]

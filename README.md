@@ -37,7 +37,7 @@ clock tree uses ideal clocks and estimated wires at the slow corner (SS,
 | Latency, segment to its track | 24 cycles | 23 cycles | `signoff run --only bench`; 28ea69b |
 | Throughput | 2 segments per station cycle | 2.000 | `signoff run --only bench`; 28ea69b |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `signoff run --only mutants`; 28ea69b |
-| Coverage | 90% lines and branches | 99.8% lines, 99.0% branches | `signoff run --only coverage`; baa8db5 |
+| Coverage | 90% lines and branches | 99.8% lines, 99.0% branches | `signoff run --only coverage`; e2096ff |
 | Partition size | plan 26,000 cells | 33,270 placed cells at D = 1 | `window_depth`, `scan`; 6282497 |
 | Spine size | plan 13,000 cells | 27,955 placed cells | `top_place`; 6e85850 |
 
