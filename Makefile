@@ -102,6 +102,51 @@ floorplan-station: $(STATION)/2_floorplan.odb
 pdn-station: $(STATION)/3_pdn.odb
 place-station: $(STATION)/4_place.odb
 
+# clock tree, routing and the final layout
+# Detailed routing alone runs on more threads, pinned so that runs repeat.
+ROUTE_THREADS := 8
+STATION_ABSTRACT := $(STATION)/abstract
+
+$(STATION)/cts.stamp: $(STATION)/4_place.odb FORCE
+	$(call stamp,$< $(STATION_SDC) flow/tse_station/cts.tcl $(OPENROAD_COMMON),)
+
+$(STATION)/5_1_cts.odb: $(STATION)/cts.stamp | $(LIBERTY)
+	$(call run_stage,$(STATION_ENV) PLACEMENT=$(STATION)/4_place.odb DATABASE=$@ \
+	  $(OPENROAD_RUN) flow/tse_station/cts.tcl,5_1_cts)
+
+$(STATION)/route.stamp: $(STATION)/5_1_cts.odb FORCE
+	$(call stamp,$< $(STATION_SDC) flow/tse_station/route.tcl $(OPENROAD_COMMON),$(ROUTE_THREADS))
+
+$(STATION)/5_2_route.odb: $(STATION)/route.stamp | $(LIBERTY)
+	$(call run_stage,$(STATION_ENV) CLOCK_TREE=$(STATION)/5_1_cts.odb DATABASE=$@ ROUTE_THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD_RUN) flow/tse_station/route.tcl,5_2_route)
+
+$(STATION)/final.stamp: $(STATION)/5_2_route.odb FORCE
+	$(call stamp,$< $(STATION_SDC) flow/tse_station/final.tcl $(OPENROAD_COMMON),)
+
+# the DEF, netlist, GDS and SPEF are written with the final database
+$(STATION)/6_final.odb: $(STATION)/final.stamp | $(LIBERTY)
+	$(call run_stage,$(STATION_ENV) ROUTED=$(STATION)/5_2_route.odb DATABASE=$@ \
+	  $(OPENROAD_RUN) flow/tse_station/final.tcl,6_final)
+
+$(STATION)/6_final.gds $(STATION)/6_final.spef: $(STATION)/6_final.odb ;
+
+# abstract and one Liberty a corner for the top, each corner in its own session
+$(STATION_ABSTRACT)/views.stamp: $(STATION)/6_final.odb FORCE
+	$(call stamp,$< $(STATION)/6_final.spef $(STATION_SDC) flow/tse_station/views.tcl $(OPENROAD_COMMON),)
+
+$(STATION_ABSTRACT)/tse_station_%.lib: $(STATION_ABSTRACT)/views.stamp | $(LIBERTY)
+	$(call run_stage,$(STATION_ENV) CORNER=$* FINAL=$(STATION)/6_final.odb PARASITICS=$(STATION)/6_final.spef \
+	  VIEWS_DIR=$(@D) $(OPENROAD_RUN) flow/tse_station/views.tcl,views_$*)
+
+$(STATION_ABSTRACT)/tse_station.lef: $(STATION_ABSTRACT)/tse_station_SS.lib ;
+
+.PHONY: cts-station route-station final-station
+cts-station: $(STATION)/5_1_cts.odb
+route-station: $(STATION)/5_2_route.odb
+final-station: $(STATION)/6_final.gds $(STATION_ABSTRACT)/tse_station.lef \
+  $(foreach corner,SS TT FF,$(STATION_ABSTRACT)/tse_station_$(corner).lib)
+
 # cell counts for each candidate window depth
 DEPTHS := 1 2 3
 

@@ -98,3 +98,14 @@ without taps. The commit is the one whose files made the run.
      - 4,133.2 (spine)
      - 6e85850
      - top_place.rst
+   * - station route 1
+     - tse_station
+     - clock tree, routing, final (SPEF)
+     - -12.6
+     - -46.4
+     - -0.8 (fast)
+     - 0
+     - 2
+     - --
+     - after a65367d
+     - station_route.rst
