@@ -17,8 +17,10 @@ near the spine-facing ports, the lane pipelines (purple, brown) beside the
 SRAMs.
 
 **Status: not signed off.** The design is at its trial netlist: full RTL,
-testbench, constraints, and both levels placed on their floorplans. Clock
-trees, routing, GDS and the whole sign-off run are not done yet.
+testbench, constraints, and both levels placed on their floorplans. The
+partition has had a first clock tree and routing (two spacing markers left,
+see `runs/station_route.rst`); the top's clock tree and routing, the hand-off
+views and the whole sign-off run at each level are not done yet.
 
 ## Targets
 
@@ -29,8 +31,8 @@ clock tree uses ideal clocks and estimated wires at the slow corner (SS,
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
 | Setup and hold closed in every mode, flat, extracted | no violation | open: placed only. Partition setup +34.8 ps, top -0.1 ps (1 endpoint); no fast-corner, shift-mode or flat run yet | `station_place`, `scan`, `top_place`; 6282497, 6e85850 |
-| Clock insertion delay, pin to any flop or SRAM | 600 ps | not measured (no clock tree yet) | |
-| Skew over every flop and SRAM clock pin | 100 ps | not measured | |
+| Clock insertion delay, pin to any flop or SRAM | 600 ps | partition alone 276 ps at SS (top tree not built) | `station_route`; d7dbd82 |
+| Skew over every flop and SRAM clock pin | 100 ps | partition alone 34 ps at SS (top not built) | `station_route`; d7dbd82 |
 | Hold buffers | under 10% of cell area | not measured | |
 | SLVT share | at most 25% of cells | 0% at both levels (placement) | `scan`, `top_place`; 6282497, 6e85850 |
 | Static IR drop per rail | 3% (1.0% partition, 2.0% top) | not measured | |
@@ -79,8 +81,11 @@ bench runs in Verilator), `make model` (the model's unit checks),
 ## Open items
 
 - Not signed off: no whole `signoff run` has been made at either level.
-  Clock trees, routing, GDS, hand-off views from a routed partition, power,
-  IR drop, DRC and LVS are the next work.
+  The top's clock tree and routing, a second partition routing with gaps
+  between the SRAMs (the first left two M4 spacing markers where they abut),
+  an ECO for the last setup (-12.6 ps) and hold (-0.8 ps) misses, hand-off
+  views from the routed partition, power, IR drop, DRC and LVS are the next
+  work.
 - The top's placed timing misses by 0.1 ps at `xch_w_out[24]`: synthesis
   merged the two sides' exchange output registers, so one register drives
   pins in both halves of the north edge.
