@@ -56,13 +56,18 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Scan ports carry data only in shift mode, where they have the tester's
 # budget. Here they keep a nominal 100 ps, since a north partition's chain
-# ends 200 um from its south-edge pin.
-set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# ends 200 um from its south-edge pin. Chain 9 is the spine's pclk chain, so
+# its two ports are timed against pclk.
+set scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$core -max 100 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 100 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
+set_input_delay {*}$apb -max 100 [get_ports {scan_in[9]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$apb -max 100 [get_ports {scan_out[9]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[9]}]
 
 # Both resets are asserted asynchronously and released through their own
 # synchronizers. Each pin is held to one core period to its synchronizer and

@@ -29,16 +29,17 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
-# APB ports and presetn belong to pclk, every other port to clk
-set apb_inputs [get_ports {presetn apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# APB ports, presetn and the ports of chain 9 (the spine's pclk chain)
+# belong to pclk, every other port to clk
+set apb_inputs [get_ports {presetn apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*] scan_in[9]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[9]}]
 set_input_delay {*}$apb -max 4500 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4500 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-set core_inputs [get_ports {rst_n seg_frame seg_mb*_* xch_w_in[*] xch_e_in[*] scan_en test_mode scan_in[*]}]
-set core_outputs [get_ports {trk_valid[*] trk_data0[*] trk_data1[*] xch_w_out[*] xch_e_out[*] scan_out[*]}]
+set core_inputs [get_ports {rst_n seg_frame seg_mb*_* xch_w_in[*] xch_e_in[*] scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_outputs [get_ports {trk_valid[*] trk_data0[*] trk_data1[*] xch_w_out[*] xch_e_out[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$core -max 4500 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4500 $core_outputs

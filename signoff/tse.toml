@@ -82,3 +82,11 @@ reason = "scan chains are stitched after placement"
 what = "unread_input"
 names = ["apb_pprot"]
 reason = "the APB protection attributes are not used"
+
+[[allow]]
+what = "unread_input"
+names = ["xch_w_in[0]", "xch_w_in[1]", "xch_w_in[2]", "xch_w_in[3]",
+         "xch_w_in[32]", "xch_w_in[33]", "xch_w_in[34]", "xch_w_in[35]",
+         "xch_e_in[0]", "xch_e_in[1]", "xch_e_in[2]", "xch_e_in[3]",
+         "xch_e_in[32]", "xch_e_in[33]", "xch_e_in[34]", "xch_e_in[35]"]
+reason = "the neighbours' mask fields; cancellation compares valid, sector, mb2_position and quality_code only (specification, Ranking and cancellation)"
