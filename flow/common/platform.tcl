@@ -67,5 +67,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set tie_high [list TIEHIx1_ASAP7_75t_$primary_tag H]
 set tie_low [list TIELOx1_ASAP7_75t_$primary_tag L]
 set pass_buffer [list BUFx2_ASAP7_75t_$primary_tag A Y]
-set tap_cell TAPCELL_ASAP7_75t_$primary_tag
+# One tap master at both levels: the well check of the assembled layout
+# counts the partition's taps only under a master that the top uses too.
+set tap_cell TAPCELL_ASAP7_75t_R
 set site asap7sc7p5t

@@ -114,8 +114,8 @@ foreach name $column {
 # kit's 30 um, and no row beside the column is too short for one.
 set keep_out 2.0
 tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_R \
-  -endcap_master TAPCELL_ASAP7_75t_R \
+  -tapcell_master $tap_cell \
+  -endcap_master $tap_cell \
   -halo_width_x $keep_out \
   -halo_width_y $keep_out
 
