@@ -262,10 +262,10 @@ ci:
 SIGNOFF_STEPS := final-station signoff-station final-top handoff-top check-bump-sources signoff-top \
   checks scan-shift-final four-state
 
-signoff-station:
+signoff-station: $(SRAM_POWER_VIEWS)
 	$(SIGNOFF) run signoff/tse_station.toml
 
-signoff-top:
+signoff-top: $(SRAM_POWER_VIEWS)
 	$(SIGNOFF) run signoff/tse.toml
 
 scan-shift-final:
