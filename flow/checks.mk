@@ -85,6 +85,20 @@ layout-figures: | $(LIBERTY)
 	done
 	$(call check_summary,layout_figures)
 
+# The top's global-route estimates against its extraction, unscaled and at
+# the flow's scale: wire capacitance by unit and the worst setup path of clk.
+# It reports and judges nothing.
+.PHONY: estimate-correlation
+estimate-correlation: | $(LIBERTY)
+	@mkdir -p $(CHECKS)/estimate_correlation
+	@for scale in 1.0 flow; do \
+	  run=$(CHECKS)/estimate_correlation/$$scale; \
+	  if [ $$scale = flow ]; then setting=; else setting=SCALE=$$scale; fi; \
+	  env $$setting $(TSE_ENV) DATABASE=$(TOP_DATABASE) SPEF=$(TOP_SPEF) RESULTS=$$run.txt \
+	    $(OPENROAD_RUN) scripts/estimate_correlation.tcl > $$run.log 2>&1 || { tail -5 $$run.log; exit 1; }; \
+	  echo "estimates scaled by $$scale:"; cat $$run.txt; \
+	done
+
 # every check, each run even when an earlier one fails
 checks:
 	@failed=0; \

@@ -10,7 +10,7 @@ set corners {slow fast}
 
 # The kit estimates clock wires at 51 ohm/um, an average over all layers.
 # The tree routes on M4 to M7, so it is estimated on M5 (19 ohm/um).
-set_parasitic_estimates
+set_top_parasitic_estimates
 set_wire_rc -clock -layer M5
 
 # The partition's clock pin is reached this much before its registers.

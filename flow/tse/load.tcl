@@ -20,6 +20,35 @@ proc read_top_timing {} {
   read_liberty $::env(STATION_LIB)
 }
 
+# The kit's wire estimates with every capacitance scaled up. On the first
+# routed top, extraction read 20% more wire capacitance than the global-route
+# estimates on the track builder's nets and 10% more on the exchange and
+# input banks, which cost the track builder's paths 35 ps on average and the
+# worst path 51 ps. Scaled by 1.2, the estimate of that path came within
+# 5 ps of the extracted slack, on the pessimistic side.
+set estimate_scale 1.2
+
+proc set_top_parasitic_estimates {} {
+  global platform_dir estimate_scale
+  set channel [open $platform_dir/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  set layers [regexp -all -inline -line \
+    {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $text]
+  set wires [regexp -all -inline -line \
+    {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)$} $text]
+  if {[llength $layers] / 4 != 7 || [llength $wires] / 4 != 2} {
+    error "the kit's wire estimates no longer list M1 to M7 and the signal and clock wires"
+  }
+  set_parasitic_estimates
+  foreach {-> layer resistance capacitance} $layers {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $estimate_scale}]
+  }
+  foreach {-> kind resistance capacitance} $wires {
+    set_wire_rc -$kind -resistance $resistance -capacitance [expr {$capacitance * $estimate_scale}]
+  }
+}
+
 # Scan chains are stitched after the partition is placed, so its early view
 # has no arc to scan_out. Such an output is held at 0, as its RTL drives it,
 # and is then no unconstrained endpoint.

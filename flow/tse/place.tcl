@@ -4,7 +4,7 @@ source flow/tse/load.tcl
 read_db $::env(POWER_GRID)
 read_top_timing
 read_top_constraints
-set_parasitic_estimates
+set_top_parasitic_estimates
 # Synthesis maps no scan flop. Once the flops are swapped, repair may size
 # the SDFH twins, whose x1 is about 45 ps slower from clock to QN than a
 # plain flop.

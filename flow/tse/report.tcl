@@ -4,7 +4,7 @@ source flow/tse/load.tcl
 read_db $::env(DATABASE)
 read_top_timing
 read_top_constraints
-set_parasitic_estimates
+set_top_parasitic_estimates
 set block [ord::get_db_block]
 set stage $::env(STAGE)
 

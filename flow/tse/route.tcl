@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]
 set_top_dont_use
-set_parasitic_estimates
+set_top_parasitic_estimates
 set block [ord::get_db_block]
 set corners {slow fast}
 
