@@ -153,3 +153,25 @@ without taps. The commit is the one whose files made the run.
      - 4,364 (spine)
      - d0e79de
      - top_route.rst
+   * - top estimates
+     - tse
+     - estimates against extraction of the routed top
+     - +19.3 est., -32.1 ext.
+     - --
+     - --
+     - --
+     - --
+     - --
+     - d0e79de (layout), 857ddc5 (script)
+     - top_estimates.rst
+   * - top tracks region 35%
+     - tse
+     - global route, repair; not taken
+     - +12.9
+     - 0
+     - +20.7
+     - 0
+     - --
+     - --
+     - 12e061f, fill changed
+     - top_estimates.rst
