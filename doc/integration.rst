@@ -45,7 +45,10 @@ Test
 every clock gate and selects the scan path. There are ten chains: two in
 each partition (``scan_in[2s]`` and ``scan_in[2s+1]`` for ``u_mb(s+1)``), chain
 8 on ``clk`` and chain 9 on ``pclk`` in the spine. ASAP7's scan flop has only
-an inverted output, so a chain of odd length inverts its data.
+an inverted output, so a chain of odd length inverts its data. The top's
+constraints time ``scan_in[9]`` and ``scan_out[9]`` against ``pclk`` in both
+modes, and every other scan port against ``clk``; the tester drives both
+clocks in phase in shift.
 
 Hand-off views
 --------------
