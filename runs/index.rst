@@ -175,3 +175,36 @@ without taps. The commit is the one whose files made the run.
      - --
      - 12e061f, fill changed
      - top_estimates.rst
+   * - make signoff, partition
+     - tse_station
+     - clean checkout, whole sign-off: SIGNOFF PASS, 28 passed
+     - +11.4
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 5,605
+     - 12e061f
+     - make_signoff.rst
+   * - make signoff, top
+     - tse
+     - clean checkout, whole sign-off: SIGNOFF OPEN, 27 passed
+     - -34.0
+     - -1,419
+     - -6.7 (FF)
+     - 0
+     - 0
+     - 4,364 (spine)
+     - 12e061f
+     - make_signoff.rst
+   * - top, scaled estimates
+     - tse
+     - routed, whole sign-off: SIGNOFF OPEN, 27 passed
+     - +4.2
+     - 0
+     - -0.9 (FF)
+     - 0
+     - 0
+     - 4,377 (spine)
+     - 857ddc5
+     - top_estimates.rst

@@ -65,8 +65,48 @@ either. The estimates leave coupling out, so on them the taller region only
 lengthened wires; no routed comparison of the coupling was made, and the
 region stays at 50% until one is.
 
+Routed with the scaled estimates
+--------------------------------
+
+The top flow of commit 857ddc5 (the scaled estimates; the partition's views
+are those of the signed-off partition, the same files as ``make_signoff``
+built) ran through placement, the tree, routing and the final stage in a
+working build, with detailed routing on 4 threads (99 minutes for the route
+stage). Before routing::
+
+    clock tree, estimated: slow setup wns 20.0 ps, hold 21.4 ps; fast hold 5.1 ps
+    global route, repaired: slow setup wns 17.6 ps, hold 20.9 ps; fast hold 5.0 ps
+
+Detailed routing ended with 0 violations, the spine at 4,377.2 um2 of cells
+(0.3% more than unscaled). Extracted::
+
+    slow: setup wns 4.2 ps, tns 0.0 ps; hold wns 21.2 ps, tns 0.0 ps
+    fast: setup wns 147.3 ps, tns 0.0 ps; hold wns -0.9 ps, tns -0.9 ps
+    endpoints failing: setup 0, hold 1
+
+Setup went from -34.0 ps (188 endpoints) in ``make_signoff`` to +4.2 ps,
+and the estimate before routing (+17.6 ps) now lies above the extracted
+figure by 13 ps, where it lay 55 ps above it unscaled. A whole
+``signoff run signoff/tse.toml`` on this layout::
+
+    OPEN  electrical   fail slew/func/SS: 44 pins over; worst u_seg_input/_0607_/Y 0.433 ns (at most 0.32)
+    OPEN  slack        34 of 39 items passed
+          fail hold/func/FF: -0.000944 ns, u_cfg_sequencer/mb2_pitch[5]$_SDFF_PN0_/QN to
+            u_match_collect/inner_distance[34]$_SDFF_PN0_/SI
+          fail removal/shift/SS: -0.07855 ns, presetn to u_apb_reset/u_stage2/SETN; 4 of 4 endpoints miss
+          fail removal/shift/TT: -0.062739 ns; removal/shift/FF: -0.051619 ns
+          fail hold/shift/FF: -0.003655 ns, presetn to u_apb_reset/hold1_n$_DFF_P_/D; 2 endpoints
+    OPEN  record       runs/signoff.csv has no row for tse
+    SIGNOFF OPEN tse (not signed off): 27 passed; open: slack, electrical, record
+
+Setup passes at every corner in both modes. Power 119.7 mW, IR drop 0.79%,
+port registers within 17.8 ps of the mean. What is left is what an ECO
+stage on extracted parasitics mends: 44 slew misses in the input bank,
+0.9 ps of hold, and removal at the reset synchronizers in shift.
+``runs/top_scaled.png`` is this layout.
+
 Runs: the comparison on the routed top of commit d0e79de's scripts (the
 ``top_route`` layout); the region trial on the flow of commit 12e061f with
-the tracks unit's fill changed, in a build folder of its own. What the
-scaled estimates give after routing is not known yet: the top has not been
-routed with them.
+the tracks unit's fill changed, and the routed run on the flow of commit
+857ddc5, each in a build folder of its own. ``make signoff`` has not been run
+on the scaled estimates.

@@ -16,14 +16,21 @@ the SRAM column on the west edge, the four matchers (blue, orange, green,
 red) near the spine-facing ports, the lane pipelines (purple, brown) beside
 the SRAMs, the candidate store (pink) between them, filler in light grey.
 
-**Status: not signed off.** The partition `tse_station` signs off
-(`SIGNOFF PASS`, 27 checks, layout from commit cfe8500). The top `tse` is
-routed with no router violation and assembled with the partition's GDS, but
-its sign-off run fails: setup misses by 32.1 ps at SS on 260 track-builder
-endpoints, one hold path by 6.3 ps at FF, shift-mode hold and reset removal
-at the scan ports, 112 pins over the slew limit, a crossing at `scan_out[9]`,
-16 unread exchange input bits, and n-wells without a tap in the assembled
-GDS (`runs/top_route.rst`, `signoff/pending`). The top has no ECO stage yet.
+**Status: not signed off.** `make signoff` from a clean checkout of commit
+12e061f built both levels to GDS and ran sign-off on each
+(`runs/make_signoff.rst`). The partition `tse_station` signs off
+(`SIGNOFF PASS`, 28 checks). The top `tse` is routed with no router
+violation and assembled with the partition's GDS; its run ends
+`SIGNOFF OPEN`, 27 checks passed, with slack, electrical and record open:
+setup misses by 34.0 ps at SS on 188 track-builder endpoints, one hold path
+by 6.7 ps at FF, reset removal at the synchronizers in shift, and 140 pins
+over the slew limit (`signoff/pending`). Extraction read 20% more wire
+capacitance in the track builder than the estimates that repair worked on;
+the top's stages now scale the estimates by 1.2 (commit 857ddc5,
+`runs/top_estimates.rst`), and the top routed so in a working build meets
+setup (+4.2 ps at SS) and leaves 0.9 ps of hold at FF, 44 slew misses and
+the removal misses. `make signoff` has not been run on that flow, and the
+top has no ECO stage yet.
 
 RTL freeze is declared at commit c2d600a. From there an RTL change needs a
 reason from a report, a review or a failing test.
@@ -36,25 +43,25 @@ with 5% derates and the specification's uncertainty.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Setup and hold closed in every mode, flat, extracted | no violation | partition alone: setup +11.4 ps (SS), hold +11.2 ps (FF), both modes. Flat over both levels: func setup -32.1 ps (SS, 260 endpoints), func hold -6.3 ps (FF, 1), shift hold -62.3 ps (SS, 5) | `station_eco`, `top_route`; `make checks` |
-| Clock insertion delay, pin to any flop or SRAM | 600 ps | 471.6 ps at SS, flat over 30,148 clk sinks | `top_route`; `make checks` |
-| Skew over every flop and SRAM clock pin | 100 ps | 71.2 ps at SS, 44.8 ps at FF, flat | `top_route`; `make checks` |
-| Hold buffers | under 10% of cell area | 4.6% of the whole (partition 4.9%, spine 2.7%) | `top_route`; `make checks` |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | `top_route`; `make checks` |
-| Static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.68% over its M6 pins; top 0.82% (VSS) fed at 80 VSS and 108 VDD bump points | `station_eco`, `top_route` |
+| Setup and hold closed in every mode, flat, extracted | no violation | partition alone: setup +11.4 ps (SS), hold +11.2 ps (FF), both modes. Flat over both levels: func setup -34.0 ps (SS, 188 endpoints), func hold -6.7 ps (FF, 1), shift hold and removal -60.0 ps (SS, 4). Top with scaled estimates: setup +4.2 ps (SS), hold -0.9 ps (FF), removal in shift -78.6 ps (SS) | `make_signoff`; `top_estimates` (top's own run) |
+| Clock insertion delay, pin to any flop or SRAM | 600 ps | 471.4 ps at SS, flat over 30,148 clk sinks | `make_signoff` (`make checks`) |
+| Skew over every flop and SRAM clock pin | 100 ps | 71.4 ps at SS, 45.1 ps at FF, flat | `make_signoff` (`make checks`) |
+| Hold buffers | under 10% of cell area | 4.6% of the whole (partition 4.9%, spine 2.7%) | `make_signoff` (`make checks`) |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | `make_signoff` (`make checks`) |
+| Static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.68% over its M6 pins; top 0.82% (VSS) fed at 80 VSS and 108 VDD bump points | `make_signoff` |
 | Latency, segment to its track | 24 cycles | 23 cycles | sign-off bench at both levels |
 | Throughput | 2 segments per station cycle | 2.000 | sign-off bench at both levels |
-| SRAM power as specified (2.5 and 4.0 mW) | 13.0 mW a partition | 13.52 mW (13.0 mW as specified plus 0.52 mW of leakage) | `station_eco` |
-| Port registers from their level's mean | 35 ps (sign-off 44.6 ps) | partition 10.7 ps, top 14.8 ps (SS) | `station_eco`, `top_route` |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | sign-off mutants at both levels |
-| Coverage | 90% lines and branches | 99.8% lines, 99.0% branches | sign-off coverage at both levels |
-| Partition size | plan 26,000 cells | 32,926 cells at synthesis (D = 1), 5,605 um2 routed | `window_depth`, `station_eco` |
-| Spine size | plan 13,000 cells | 30,118 cells routed, 4,364 um2 | `top_route` |
+| SRAM power as specified (2.5 and 4.0 mW) | 13.0 mW a partition | 13.52 mW (13.0 mW as specified plus 0.52 mW of leakage) | `make_signoff` |
+| Port registers from their level's mean | 35 ps (sign-off 44.6 ps) | partition 10.7 ps, top 14.6 ps (SS) | `make_signoff` |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 18 of 20, partition 29 of 30 and 16 of 20 | `make_signoff` (sign-off mutants at both levels) |
+| Coverage | 90% lines and branches | top 99.8% lines and 99.0% branches, partition 99.4% and 99.2% | `make_signoff` (sign-off coverage at both levels) |
+| Partition size | plan 26,000 cells | 32,926 cells at synthesis (D = 1), 5,605 um2 routed | `window_depth`, `make_signoff` |
+| Spine size | plan 13,000 cells | 30,120 cells routed, 4,364 um2 | `make_signoff` |
 
-The partition's figures come from its layout at commit cfe8500; the top's
-and the flat ones from the top routed with the scripts of commit
-d0e79de. Power is 26.97 mW a partition and 119.6 mW for the
-whole at TT, with pclk at the specification's 10 ns.
+The figures marked `make_signoff` come from `make signoff` in a clean
+checkout of commit 12e061f; the partition's layout there is the one of
+commit cfe8500, rebuilt to the same figures. Power is 26.97 mW a partition
+and 119.6 mW for the whole at TT, with pclk at the specification's 10 ns.
 
 Areas at this round: the partition's die is 89.424 x 170.370 um
 (15,235 um2), its core 14,679 um2, holding 5,605 um2 of cells, 59 um2 of
@@ -62,9 +69,10 @@ taps and 2,107 um2 of SRAM (52.9%). At 54% its core would be 14,391 um2,
 2.0% less, since the floorplan sized the core on 5,818 um2 of cells estimated
 before placement. The top's die is 218.848 x 345.762 um (75,670 um2), its core
 218.808 x 343.44 um, with 4,364 um2 of spine cells and 93 um2 of taps in a
-40 um spine (34.2% of its rows). A 54% outline for the spine would make it 24 um wide, where the
-40 um spine took eight router iterations to route and lost 51 ps of setup
-in detailed routing, so the top's outline goal is not set from this round.
+40 um spine (34.2% of its rows), the same in `make_signoff`. A 54% outline
+for the spine would make it 24 um wide, where the 40 um spine took thirteen
+router iterations to route, so the top's outline goal is not set from this
+round.
 
 ## Layout of the repository
 
@@ -78,7 +86,7 @@ in detailed routing, so the top's outline goal is not set from this round.
 | `flow/` | the Yosys and OpenROAD stage scripts, one per stage, driven by the Makefile |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's locked limits |
 | `designs/` | the design descriptions that sign-off reads |
-| `scripts/` | the project's own checks (floorplan, scan shift, flat timing, clock insertion, layout figures, bump feed points) and the layout picture |
+| `scripts/` | the project's own checks (floorplan, scan shift, flat timing, clock insertion, layout figures, bump feed points, estimate correlation) and the layout picture |
 | `doc/` | the specification (`spec.rst`), `interface.rst`, `design_review.rst`, `integration.rst` |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -105,7 +113,7 @@ and ends with a line `N passed, N failed`.
 `make signoff` rebuilds both levels from synthesis to GDS, the partition's
 ECO included, runs `signoff run` on `signoff/tse_station.toml` and then on
 `signoff/tse.toml`, and the project's own checks, and ends with the steps
-that failed. It takes hours and is not part of CI. The own checks are:
+that failed. It took 198 minutes at commit 12e061f and is not part of CI. The own checks are:
 
 | target | what it measures |
 |---|---|
@@ -113,6 +121,7 @@ that failed. It takes hours and is not part of CI. The own checks are:
 | `make scan-shift-top` | a shift through all ten scan chains of the top in Verilator, with the partition netlist in each instance |
 | `make four-state` | a four-state Icarus run from unknown registers and SRAMs, in which no control output may be unknown after reset |
 | `make check-bump-sources` | that `signoff/tse.bumps.toml` (generated by `make bump-sources`) matches the top's power grid |
+| `make estimate-correlation` | the top's global-route wire estimates against its extraction, by unit, unscaled and at the flow's scale (reported, not judged) |
 
 Other targets: `make bench` (the twelve bench runs in Verilator),
 `make model` (the model's unit checks), the stages `make place-station`,
@@ -124,24 +133,21 @@ Other targets: `make bench` (the twelve bench runs in Verilator),
 
 Each miss of a sign-off run stands in `signoff/pending` with its figure.
 
-- The top fails sign-off: setup -32.1 ps at SS on 260 track-builder merge
-  paths after detailed routing took 51 ps from the global-route estimate,
-  one hold path at -6.3 ps, 112 pins over the slew limit, shift-mode hold at
-  `scan_in[9]` and reset removal at the synchronizers in shift. The top needs
-  an ECO stage like the partition's (`runs/top_route.rst`).
-- `scan_out[9]`, the pclk chain's output, is timed against clk in the
-  functional mode, so the crossing check finds pclk data there unqualified.
-- 16 bits of `xch_e_in` are read by no logic and are not yet listed with a
-  reason.
-- The assembled GDS has 1,248 n-wells without a tap inside the partitions,
-  which the partition's own GDS does not have; not yet diagnosed.
-- The first whole top run judged power with the workload's 2 ns pclk; with
-  the specification's 10 ns (now in `signoff/tse.toml`) power and IR drop
-  passed in a run of those two checks.
-- `make signoff` has not yet been run from a clean checkout. Both levels were
-  built by the same make targets in a working build, and the top there on
-  the partition's views from before the partition's ECO (same LEF); its
-  final stage and sign-off read the final views and GDS.
+- The top fails sign-off in `make_signoff`: setup -34.0 ps at SS on 188
+  track-builder paths, one hold path at -6.7 ps at FF, reset removal at the
+  synchronizers in shift (-59.5 ps at SS), 140 pins over the slew limit
+  (`runs/make_signoff.rst`). With the scaled estimates of commit 857ddc5,
+  routed in a working build, setup passes and 0.9 ps of hold, 44 slew misses
+  and the removal misses (-78.6 ps) remain (`runs/top_estimates.rst`). The
+  top needs an ECO stage like the partition's; `make signoff` has not been
+  run on the scaled estimates.
+- A taller track-builder region was tried only at global route, where the
+  estimates leave out the coupling that it would reduce; no routed
+  comparison was made.
+- The top's figures are not yet recorded in `runs/signoff.csv` (sign-off's
+  record check), since its layout does not sign off.
+- Flat timing over both levels (`make checks`) fails with the top's own
+  misses, so `make signoff` ends with its `checks` step failed.
 - The partition's core is 2.0% larger than a 54% outline (52.9%).
 - The partition holds 33,000 cells against the plan's 26,000 at the
   smallest window depth; each of the four matchers selects its candidates
@@ -153,9 +159,13 @@ Each miss of a sign-off run stands in `signoff/pending` with its figure.
 - With a window depth of 1 only the current crossing takes part in matching.
   A muon that crosses the 11/0 sector edge keeps only its sector-0 track, and
   tracks of different crossings are not compared (doc/design_review.rst).
-- Two mutants of the current draw survive in logic that no input reaches
-  (a sector-0 record from an invalid group, an impossible MB4 reference), and
-  two control mutants need a pclk faster than the specification's or copies
-  that never differ.
+- Surviving mutants in `make_signoff` (no better test written for them
+  yet): at the top, `rtl/track_builder.sv:541` (`group_valid[i]` stuck at 1,
+  a sector-0 record from an invalid group), and the control mutants
+  `rtl/cfg_sequencer.sv:56` (`state == IDLE` stuck at 1) and
+  `rtl/table_access.sv:92` (`command_copy` stuck at 1); in the partition,
+  `rtl/correction.sv:127` (a bit of the `ANG_MIN` constant inverted), and
+  the control mutants `rtl/candidate_store.sv:35` and `:36` (three draws of
+  the store's reset) and `rtl/table_access.sv:92`.
 - The scan shift cannot tell two chains of equal length swapped at both
   their scan-in and scan-out.
