@@ -14,7 +14,7 @@ TSE_ENV = DESIGN=tse REPORT_DIR=$(TSE_BUILD)/reports SDC=$(TSE_SDC) \
   STATION_LEF=$(STATION_LEF) STATION_LIB=$(STATION_VIEWS)/tse_station_SS.lib \
   STATION_FAST_LIB=$(STATION_VIEWS)/tse_station_FF.lib
 
-.PHONY: views-station synth-top floorplan-top pdn-top place-top cts-top route-top final-top handoff-top clean-top
+.PHONY: views-station synth-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top handoff-top clean-top
 
 define run_top_stage
 	@mkdir -p $(TSE_BUILD)/logs $(TSE_BUILD)/reports
@@ -85,13 +85,22 @@ $(TSE_BUILD)/5_2_route.odb: $(TSE_BUILD)/route.stamp
 	$(call run_top_stage,$(TSE_ENV) CLOCK_TREE=$(TSE_BUILD)/5_1_cts.odb DATABASE=$@ ROUTE_THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD_RUN) flow/tse/route.tcl,5_2_route)
 
-$(TSE_BUILD)/final.stamp: $(TSE_BUILD)/5_2_route.odb $(STATION_GDS) FORCE
+# repair on the extracted layout, shift-mode hold included, and the whole
+# design routed again
+$(TSE_BUILD)/eco.stamp: $(TSE_BUILD)/5_2_route.odb FORCE
+	$(call stamp,$< $(STATION_LIBS) $(TSE_SDCS) flow/tse/eco.tcl $(TSE_STAGE_COMMON),$(ROUTE_THREADS))
+
+$(TSE_BUILD)/5_3_eco.odb: $(TSE_BUILD)/eco.stamp
+	$(call run_top_stage,$(TSE_ENV) ROUTED=$(TSE_BUILD)/5_2_route.odb DATABASE=$@ ROUTE_THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD_RUN) flow/tse/eco.tcl,5_3_eco)
+
+$(TSE_BUILD)/final.stamp: $(TSE_BUILD)/5_3_eco.odb $(STATION_GDS) FORCE
 	$(call stamp,$< $(STATION_GDS) $(STATION_LEF) $(STATION_LIBS) $(TSE_SDC) flow/tse/final.tcl $(TSE_STAGE_COMMON),)
 
 # the DEF, netlist, GDS with the partitions' layout, and SPEF come with the
 # final database
 $(TSE_BUILD)/6_final.odb: $(TSE_BUILD)/final.stamp
-	$(call run_top_stage,$(TSE_ENV) ROUTED=$(TSE_BUILD)/5_2_route.odb STATION_GDS=$(STATION_GDS) DATABASE=$@ \
+	$(call run_top_stage,$(TSE_ENV) ROUTED=$(TSE_BUILD)/5_3_eco.odb STATION_GDS=$(STATION_GDS) DATABASE=$@ \
 	  $(OPENROAD_RUN) flow/tse/final.tcl,6_final)
 
 $(TSE_BUILD)/6_final.gds $(TSE_BUILD)/6_final.spef $(TSE_BUILD)/6_final.v: $(TSE_BUILD)/6_final.odb ;
@@ -128,6 +137,7 @@ pdn-top: $(TSE_BUILD)/3_pdn.odb
 place-top: $(TSE_BUILD)/4_place.odb
 cts-top: $(TSE_BUILD)/5_1_cts.odb
 route-top: $(TSE_BUILD)/5_2_route.odb
+eco-top: $(TSE_BUILD)/5_3_eco.odb
 final-top: $(TSE_BUILD)/6_final.gds
 handoff-top: $(TSE_HANDOFF_FILES)
 

@@ -126,7 +126,7 @@ that failed. It took 198 minutes at commit 12e061f and is not part of CI. The ow
 Other targets: `make bench` (the twelve bench runs in Verilator),
 `make model` (the model's unit checks), the stages `make place-station`,
 `cts-station`, `route-station`, `eco-station`, `final-station` and
-`place-top`, `cts-top`, `route-top`, `final-top`, `handoff-top`, and
+`place-top`, `cts-top`, `route-top`, `eco-top`, `final-top`, `handoff-top`, and
 `make pictures`.
 
 ## Open items
