@@ -237,6 +237,7 @@ set after [timing_summary]
 report_paths eco_after
 set shift_after [shift_hold_misses $::env(DATABASE) $stem.spef $shift_margin]
 
+set micron [$block getDbUnitsPerMicron]
 set added_area 0.0
 set added_count 0
 dict for {master count} $added {
