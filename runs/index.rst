@@ -208,3 +208,14 @@ without taps. The commit is the one whose files made the run.
      - 4,377 (spine)
      - 857ddc5
      - top_estimates.rst
+   * - top ECO
+     - tse
+     - ECO on the extracted top, whole sign-off: 27 passed, slack clean
+     - +11.7
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 4,388 (spine)
+     - 3fc67a6
+     - top_eco.rst

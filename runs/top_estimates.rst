@@ -103,7 +103,8 @@ Setup passes at every corner in both modes. Power 119.7 mW, IR drop 0.79%,
 port registers within 17.8 ps of the mean. What is left is what an ECO
 stage on extracted parasitics mends: 44 slew misses in the input bank,
 0.9 ps of hold, and removal at the reset synchronizers in shift.
-``runs/top_scaled.png`` is this layout.
+The layout picture ``runs/top_scaled.png`` shows this layout after its ECO
+(``top_eco``).
 
 Runs: the comparison on the routed top of commit d0e79de's scripts (the
 ``top_route`` layout); the region trial on the flow of commit 12e061f with

@@ -19,18 +19,18 @@ the SRAMs, the candidate store (pink) between them, filler in light grey.
 **Status: not signed off.** `make signoff` from a clean checkout of commit
 12e061f built both levels to GDS and ran sign-off on each
 (`runs/make_signoff.rst`). The partition `tse_station` signs off
-(`SIGNOFF PASS`, 28 checks). The top `tse` is routed with no router
-violation and assembled with the partition's GDS; its run ends
-`SIGNOFF OPEN`, 27 checks passed, with slack, electrical and record open:
-setup misses by 34.0 ps at SS on 188 track-builder endpoints, one hold path
-by 6.7 ps at FF, reset removal at the synchronizers in shift, and 140 pins
-over the slew limit (`signoff/pending`). Extraction read 20% more wire
-capacitance in the track builder than the estimates that repair worked on;
-the top's stages now scale the estimates by 1.2 (commit 857ddc5,
-`runs/top_estimates.rst`), and the top routed so in a working build meets
-setup (+4.2 ps at SS) and leaves 0.9 ps of hold at FF, 44 slew misses and
-the removal misses. `make signoff` has not been run on that flow, and the
-top has no ECO stage yet.
+(`SIGNOFF PASS`, 28 checks). The top `tse` was routed with no router
+violation and assembled with the partition's GDS; its run ended
+`SIGNOFF OPEN`, 27 checks passed, with setup 34.0 ps short at SS, hold,
+removal in shift and slew open. Two flow changes followed, each run in a
+working build on the same partition: the top's wire estimates scaled to
+its extraction (commit 857ddc5, `runs/top_estimates.rst`), which brought
+setup to +4.2 ps, and an ECO stage on the extracted top (commit 3fc67a6,
+`runs/top_eco.rst`). On that layout every setup, hold and removal check of
+sign-off passes at SS, TT and FF in both modes (setup +11.7 ps, hold
++4.1 ps at FF), as does flat timing over both levels; 32 pins of the input
+bank stay over the slew limit, and the top's figures are not recorded
+(`signoff/pending`). `make signoff` has not been run on these two changes.
 
 RTL freeze is declared at commit c2d600a. From there an RTL change needs a
 reason from a report, a review or a failing test.
@@ -43,7 +43,7 @@ with 5% derates and the specification's uncertainty.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Setup and hold closed in every mode, flat, extracted | no violation | partition alone: setup +11.4 ps (SS), hold +11.2 ps (FF), both modes. Flat over both levels: func setup -34.0 ps (SS, 188 endpoints), func hold -6.7 ps (FF, 1), shift hold and removal -60.0 ps (SS, 4). Top with scaled estimates: setup +4.2 ps (SS), hold -0.9 ps (FF), removal in shift -78.6 ps (SS) | `make_signoff`; `top_estimates` (top's own run) |
+| Setup and hold closed in every mode, flat, extracted | no violation | partition alone: setup +11.4 ps (SS), hold +11.2 ps (FF), both modes. Flat over both levels after the top's ECO: func setup +11.4 ps (SS), func hold +4.1 ps (FF), shift hold +3.6 ps (FF); sign-off at the top the same, removal in shift +43.9 ps (SS). In `make_signoff` (before the scaled estimates and the ECO): func setup -34.0 ps (SS, 188 endpoints), func hold -6.7 ps (FF) | `make_signoff`, `top_eco` |
 | Clock insertion delay, pin to any flop or SRAM | 600 ps | 471.4 ps at SS, flat over 30,148 clk sinks | `make_signoff` (`make checks`) |
 | Skew over every flop and SRAM clock pin | 100 ps | 71.4 ps at SS, 45.1 ps at FF, flat | `make_signoff` (`make checks`) |
 | Hold buffers | under 10% of cell area | 4.6% of the whole (partition 4.9%, spine 2.7%) | `make_signoff` (`make checks`) |
@@ -133,21 +133,20 @@ Other targets: `make bench` (the twelve bench runs in Verilator),
 
 Each miss of a sign-off run stands in `signoff/pending` with its figure.
 
-- The top fails sign-off in `make_signoff`: setup -34.0 ps at SS on 188
-  track-builder paths, one hold path at -6.7 ps at FF, reset removal at the
-  synchronizers in shift (-59.5 ps at SS), 140 pins over the slew limit
-  (`runs/make_signoff.rst`). With the scaled estimates of commit 857ddc5,
-  routed in a working build, setup passes and 0.9 ps of hold, 44 slew misses
-  and the removal misses (-78.6 ps) remain (`runs/top_estimates.rst`). The
-  top needs an ECO stage like the partition's; `make signoff` has not been
-  run on the scaled estimates.
+- The top does not sign off. After its ECO (`runs/top_eco.rst`) 32 pins of
+  the input bank stay over the slew limit (worst 420 ps against 320 ps):
+  repair estimated the nets that it rerouted from placement, and they came
+  out over the limit again. The ECO stage stopped in its last report after
+  writing its database (a variable it never set, now set); that report has
+  not run since.
+- `make signoff` has not been run with the scaled estimates and the ECO
+  stage. Its run at 12e061f failed its `checks` step on flat timing, with
+  the top's own misses of that layout (`runs/make_signoff.rst`).
 - A taller track-builder region was tried only at global route, where the
   estimates leave out the coupling that it would reduce; no routed
   comparison was made.
 - The top's figures are not yet recorded in `runs/signoff.csv` (sign-off's
   record check), since its layout does not sign off.
-- Flat timing over both levels (`make checks`) fails with the top's own
-  misses, so `make signoff` ends with its `checks` step failed.
 - The partition's core is 2.0% larger than a 54% outline (52.9%).
 - The partition holds 33,000 cells against the plan's 26,000 at the
   smallest window depth; each of the four matchers selects its candidates
