@@ -16,11 +16,11 @@ set station [[ord::get_db] findMaster tse_station]
 set station_width [um [$station getWidth]]
 set station_height [um [$station getHeight]]
 
-# The channel between the rows is about 5 um, and the north row starts on a
-# whole number of M4 tracks, which keeps its partition pins on the top's
-# track grid.
+# The channel between the rows is just under 5 um, which keeps the die
+# inside its 74,500 um2 outline, and the north row starts on a whole number
+# of M4 tracks, which keeps its partition pins on the top's track grid.
 set spine_width 40.0
-set channel_target 5.0
+set channel_target 4.9
 set m4_pitch [um [[$tech findLayer M4] getPitch]]
 set north_y [expr {ceil(($station_height + $channel_target) / $m4_pitch) * $m4_pitch}]
 set channel_width [expr {$north_y - $station_height}]

@@ -42,9 +42,10 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization is 54% on the final layout. Scan replaces every flop with its
-# SDFH twin, and the tree, hold buffers, repair and taps are taken as 15% more.
+# SDFH twin. On the routed partition the tree, hold buffers, repair and taps
+# added 12.0% to the scan netlist (5,664 um2 of cells and taps from 5,059).
 set target_utilization 0.54
-set repair_growth 0.15
+set repair_growth 0.120
 set scan_flop [$db findMaster SDFHx1_ASAP7_75t_$primary_tag]
 set plain_flop [$db findMaster DFFHQNx1_ASAP7_75t_$primary_tag]
 set scan_area [expr {$flops * ([master_area $scan_flop] - [master_area $plain_flop])}]
