@@ -79,16 +79,16 @@ $(TSE_BUILD)/5_1_cts.odb: $(TSE_BUILD)/cts.stamp
 	  $(OPENROAD_RUN) flow/tse/cts.tcl,5_1_cts)
 
 $(TSE_BUILD)/route.stamp: $(TSE_BUILD)/5_1_cts.odb FORCE
-	$(call stamp,$< $(STATION_LIBS) $(TSE_SDC) flow/tse/route.tcl $(TSE_STAGE_COMMON),$(ROUTE_THREADS))
+	$(call stamp,$< $(STATION_LIBS) $(TSE_SDC) flow/tse/route.tcl $(ROUTING_TCL) $(TSE_STAGE_COMMON),$(ROUTE_THREADS))
 
 $(TSE_BUILD)/5_2_route.odb: $(TSE_BUILD)/route.stamp
 	$(call run_top_stage,$(TSE_ENV) CLOCK_TREE=$(TSE_BUILD)/5_1_cts.odb DATABASE=$@ ROUTE_THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD_RUN) flow/tse/route.tcl,5_2_route)
 
-# repair on the extracted layout, shift-mode hold included, and the whole
-# design routed again
+# repair on the extracted layout, shift-mode hold included, and only the
+# changed nets routed again
 $(TSE_BUILD)/eco.stamp: $(TSE_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< $(STATION_LIBS) $(TSE_SDCS) flow/tse/eco.tcl $(TSE_STAGE_COMMON),$(ROUTE_THREADS))
+	$(call stamp,$< $(STATION_LIBS) $(TSE_SDCS) flow/tse/eco.tcl $(ROUTING_TCL) $(TSE_STAGE_COMMON),$(ROUTE_THREADS))
 
 $(TSE_BUILD)/5_3_eco.odb: $(TSE_BUILD)/eco.stamp
 	$(call run_top_stage,$(TSE_ENV) ROUTED=$(TSE_BUILD)/5_2_route.odb DATABASE=$@ ROUTE_THREADS=$(ROUTE_THREADS) \

@@ -1,4 +1,5 @@
 source flow/common/read_design.tcl
+source flow/common/routing.tcl
 source flow/tse/load.tcl
 
 read_db $::env(ROUTED)
@@ -6,21 +7,8 @@ set block [ord::get_db_block]
 set stem [file rootname $::env(DATABASE)]
 set corners {slow fast}
 
-# Extraction drops the router's patches from the database that it runs on,
-# so each layout is extracted in a session of its own.
-proc extract_in_session {database spef} {
-  global platform_dir threads
-  set script [join [list \
-    "source flow/common/read_design.tcl" \
-    [list read_db $database] \
-    "foreach lib \[cell_liberty slow\] { read_liberty \$lib }" \
-    [list read_liberty $::env(STATION_LIB)] \
-    "set_parasitic_estimates" \
-    "define_process_corner -ext_model_index 0 X" \
-    [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules] \
-    [list write_spef $spef]] "\n"]
-  exec [info nameofexecutable] -exit -no_init -threads $threads << $script > $spef.log 2>@ stderr
-}
+# nets at the route stage's markers
+set marker_nets [marker_nets $block $reports/eco_input_drc.rpt]
 
 # Scan shift times clk and pclk together with the test controls high,
 # which the functional constraints cannot show: test_mode takes rst_n and
@@ -66,7 +54,7 @@ read_top_corners
 set_top_dont_use
 set_top_parasitic_estimates
 estimate_parasitics -placement
-extract_in_session $::env(ROUTED) $stem.before.spef
+extract_in_session $::env(ROUTED) $stem.before.spef [list $::env(STATION_LIB)]
 foreach corner $corners {
   read_spef -corner $corner $stem.before.spef
 }
@@ -85,47 +73,35 @@ set setup_margin 5
 set hold_margin 5
 set repair_margin 10
 
-proc endpoint_count {side corner margin} {
-  return [llength [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 \
-    -endpoint_path_count 1 -slack_max $margin]]
-}
-
-proc timing_summary {} {
-  global corners hold_margin setup_margin
-  set lines {}
-  foreach corner $corners {
-    lappend lines [format "%s: setup wns %.1f ps, tns %.1f ps, %d endpoints under %d ps; hold wns %.1f ps, tns %.1f ps, %d endpoints under %d ps" \
-      $corner [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-      [endpoint_count max $corner $setup_margin] $setup_margin \
-      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min] \
-      [endpoint_count min $corner $hold_margin] $hold_margin]
+# slew and capacitance misses and endpoints under the margins, to show
+# that none of them returns once the changed nets are routed and extracted
+proc repair_items {report setup_margin hold_margin} {
+  set items {}
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set channel [open $report]
+  set kind ""
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> found]} {
+      set kind $found
+    } elseif {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> pin]} {
+      dict set items "$kind $pin" 1
+    }
   }
-  lappend lines [format "slew violations %d, capacitance violations %d" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  return $lines
-}
-
-proc report_paths {stage} {
-  global reports corners
-  report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} > $reports/${stage}_setup.rpt
-  foreach corner $corners {
-    report_checks -path_delay min -corner $corner -group_path_count 5 > $reports/${stage}_hold_$corner.rpt
+  close $channel
+  foreach {side check margin} [list max setup $setup_margin min hold $hold_margin] {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin] {
+      dict set items "$check [get_full_name [$path pin]]" 1
+    }
   }
-  report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.rpt
+  return [dict keys $items]
 }
 
-set before [timing_summary]
-report_paths eco_before
+set before [timing_summary $corners $setup_margin $hold_margin]
+set items_before [repair_items $reports/eco_before_items.rpt $setup_margin $hold_margin]
+report_paths $reports eco_before $corners
 
-proc cell_record {inst} {
-  return [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
-}
-
-# cells before the edits
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_record $inst]
-}
+global_route -start_incremental
+set snapshot [layout_snapshot $block]
 
 # Each shift-mode miss gets delay buffers in front of its pin, one for
 # every 10 ps that it lacks at its worst corner, about a buffer's delay at
@@ -145,105 +121,49 @@ dict for {pin slack} $shift_before {
 }
 puts "shift-mode hold: [dict size $shift_before] endpoints under $shift_margin ps, $shift_buffers delay buffers"
 
-# repair, slew and capacitance first, then setup, then hold
-repair_design
+# Repair, slew and capacitance first, then setup, then hold. The nets that
+# repair changes are estimated from placement until they are routed, so
+# slew and capacitance keep 30% of their limits in hand, as before routing.
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin $repair_margin -skip_last_gasp
 repair_top_hold $repair_margin $repair_margin
 
 # New cells take the region that they stand in; only they and resized cells
-# are legalized, every other cell is locked.
+# are legalized.
 regroup_by_location
-set status {}
-set moving 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    dict set status $name [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  } else {
-    incr moving
-  }
-}
-detailed_placement
-dict for {name placement} $status {
-  [$block findInst $name] setPlacementStatus $placement
-}
+set moving [legalize_changed $block $snapshot]
 check_placement -verbose -report_file_name $reports/eco_place_check.rpt
+set changes [layout_changes $block $snapshot]
 
-# cells added, resized or moved
-set added {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    dict incr added [[$inst getMaster] getName]
-    dict set changed $name 1
-  } elseif {[dict get $cells_before $name] ne [cell_record $inst]} {
-    dict set changed $name 1
-  }
-}
-set removed 0
-dict for {name state} $cells_before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-
-# Routed again only where nets changed, the router can stop on a pin of an
-# unchanged cell beside a new one (DRT-1231, no access point), and the
-# ECO touches cells all over the spine. So every signal wire is destroyed
-# and the design is routed again in full, from new guides.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -congestion_report_file $reports/congestion_eco.rpt
-
-# filler before detailed routing, as at the route stage
-set fillers {}
-foreach flavour $flavours {
-  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${name}_ASAP7_75t_[dict get $flavour_tags $flavour]
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose -report_file_name $reports/eco_fill_check.rpt
-
-# detailed route
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-set_thread_count $threads
-set violations [drt::detailed_route_num_drvs]
-check_antennas -report_file $reports/eco_antenna.rpt
-set antennas [ant::antenna_violation_count]
+# only changed nets and the nets at the input's markers are routed again
+set rerouted [destroy_changed_wires $block $snapshot $changes $marker_nets]
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+place_fillers $reports/eco_fill_check.rpt
+lassign [route_detailed $reports/eco_drc.rpt $reports/eco_antenna.rpt] violations antennas
 
 write_stage $::env(DATABASE)
 
 # timing on the routed result
-extract_in_session $::env(DATABASE) $stem.spef
+extract_in_session $::env(DATABASE) $stem.spef [list $::env(STATION_LIB)]
 foreach corner $corners {
   read_spef -corner $corner $stem.spef
 }
-set after [timing_summary]
-report_paths eco_after
+set after [timing_summary $corners $setup_margin $hold_margin]
+set items_after [repair_items $reports/eco_after_items.rpt $setup_margin $hold_margin]
+report_paths $reports eco_after $corners
 set shift_after [shift_hold_misses $::env(DATABASE) $stem.spef $shift_margin]
-
-set micron [$block getDbUnitsPerMicron]
-set added_area 0.0
-set added_count 0
-dict for {master count} $added {
-  set cell [[ord::get_db] findMaster $master]
-  set added_area [expr {$added_area + $count * double([$cell getWidth]) * [$cell getHeight] / $micron / $micron}]
-  incr added_count $count
+lassign [added_area $block [dict get $changes added]] added_count added_area
+set returned {}
+foreach item $items_after {
+  if {$item in $items_before} {
+    lappend returned $item
+  }
+}
+set signal_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    incr signal_nets
+  }
 }
 
 set channel [open $reports/eco.txt w]
@@ -255,8 +175,9 @@ puts $channel "after, on [file tail $::env(DATABASE)]:"
 foreach line $after {
   puts $channel "  $line"
 }
-puts $channel [format "cells added %d (%.2f um2), removed %d, legalized %d" $added_count $added_area $removed $moving]
-dict for {master count} $added {
+puts $channel [format "cells added %d (%.2f um2), removed %d, legalized %d" $added_count $added_area \
+  [dict get $changes removed] $moving]
+dict for {master count} [dict get $changes added] {
   puts $channel "  $master $count"
 }
 puts $channel [format "shift-mode hold under %d ps: %d endpoints before, %d after; %d delay buffers" \
@@ -267,7 +188,12 @@ dict for {pin slack} $shift_before {
 dict for {pin slack} $shift_after {
   puts $channel [format "  %s %.1f ps after" $pin $slack]
 }
-puts $channel "nets routed again $rerouted"
+puts $channel "nets routed again [llength $rerouted] of $signal_nets, of them [dict size $marker_nets] at the input's markers"
+puts $channel [format "items under the limits or margins: %d before, %d after, %d of them also before" \
+  [llength $items_before] [llength $items_after] [llength $returned]]
+foreach item $returned {
+  puts $channel "  returned: $item"
+}
 puts $channel "detailed route: $violations violations, $antennas antenna violations"
 close $channel
 

@@ -1,4 +1,5 @@
 source flow/common/read_design.tcl
+source flow/common/routing.tcl
 source flow/tse/load.tcl
 
 read_db $::env(CLOCK_TREE)
@@ -36,7 +37,7 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # repair on global-route parasitics, then legalize and reroute what moved
-repair_design
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 30 -skip_last_gasp
 repair_top_hold 15 5
 global_route -start_incremental
@@ -51,26 +52,9 @@ report_stage global_route_repaired
 repair_antennas -jumper_only
 check_antennas -report_file $reports/antenna_global.rpt
 
-# Filler goes in before detailed routing, since the decap cells have M1
-# shapes that a router that did not know them could pass too close. Each
-# gap takes filler of its neighbours' threshold voltage.
-set fillers {}
-foreach flavour $flavours {
-  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${name}_ASAP7_75t_[dict get $flavour_tags $flavour]
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose -report_file_name $reports/route_place_check.rpt
-
-# detailed route
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-set_thread_count $threads
-set violations [drt::detailed_route_num_drvs]
-check_antennas -report_file $reports/antenna.rpt
-set antennas [ant::antenna_violation_count]
+# filler, then detailed route
+place_fillers $reports/route_place_check.rpt
+lassign [route_detailed $reports/route_drc.rpt $reports/antenna.rpt] violations antennas
 
 # spine area against its rows
 set micron [$block getDbUnitsPerMicron]
