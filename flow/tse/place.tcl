@@ -162,10 +162,15 @@ global_placement -density 0.6 -pad_left 1 -pad_right 1
 source flow/common/scan.tcl
 scan_stitch {{scan_in[8] scan_out[8] clk} {scan_in[9] scan_out[9] pclk}} $reports/scan_chains.txt
 
-# port buffers and electrical repair
+# Port buffers and electrical repair. The segment buses run about 175 um
+# side by side from the input bank to the north partitions, and on the
+# first routed tops they extracted 29% more capacitance than these scaled
+# estimates (51 fF against 40 fF), which took their inverters to 420 ps of
+# slew against the 320 ps limit. Repair keeps 30% of the slew and
+# capacitance limits in hand here and at global route.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_tag
-repair_design
+repair_design -slew_margin 30 -cap_margin 30
 repair_tie_fanout -separation 0.5 [join $tie_low /]
 repair_tie_fanout -separation 0.5 [join $tie_high /]
 

@@ -37,6 +37,71 @@ setattr -mod -set keep_hierarchy 1 A:!liberty_cell
 synth -top $design -booth -noabc -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
+# Both exchange outputs carry the same word from one register a bit, and the
+# two groups' pins lie in opposite halves of the north edge, where the
+# exchange leaves about 310 ps for clock-to-output and wire. Each register
+# of the east group is copied for the west group, and both copies are kept,
+# since opt_merge would otherwise merge them again.
+proc copy_output_registers {unit from to} {
+  set modules [regexp -all -inline -line "^  (${unit}\\\$\\S+)\$" [tee -q -s result.string ls]]
+  if {[llength $modules] != 2} {
+    error "expected one module of $unit, found [lmap {line name} $modules {set name}]"
+  }
+  set module [lindex $modules 1]
+  set file [file join $::env(TMPDIR) $unit.[pid].il]
+  select -module $module
+  write_rtlil -selected $file
+  select -clear
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+
+  set alias "  connect \\$to \\$from"
+  if {[lsearch -exact $lines $alias] < 0} {
+    error "$module does not drive $to as a copy of $from"
+  }
+  set result {}
+  set block {}
+  set copies 0
+  foreach line $lines {
+    if {$line eq $alias} {
+      continue
+    }
+    if {![llength $block] && ![regexp {^  cell } $line]} {
+      lappend result $line
+      continue
+    }
+    lappend block $line
+    if {$line ne "  end"} {
+      continue
+    }
+    set output [lsearch -regexp -inline $block [format {^    connect \\Q \\%s \[\d+\]$} $from]]
+    if {$output ne "" && [regexp {^  cell \$_S?DFF} [lindex $block 0]]} {
+      set copy [lreplace $block 0 0 "  [lindex [lindex $block 0] 0] [lindex [lindex $block 0] 1] \$exchange_copy\$$copies"]
+      set copy [lmap entry $copy {expr {$entry eq $output ? [string map [list "\\$from " "\\$to "] $output] : $entry}}]
+      lappend result "  attribute \\keep 1" {*}$block "" "  attribute \\keep 1" {*}$copy
+      incr copies
+    } else {
+      lappend result {*}$block
+    }
+    set block {}
+  }
+  set width [lsearch -regexp -inline $lines [format {^  wire width \d+ output \d+ \\%s$} $from]]
+  if {$copies != [lindex $width 2]} {
+    error "$copies registers copied for the [lindex $width 2] bits of $from in $module"
+  }
+
+  set channel [open $file w]
+  puts -nonewline $channel [join $result "\n"]
+  close $channel
+  delete $module
+  read_rtlil $file
+  file delete $file
+  hierarchy -top $::env(DESIGN)
+  puts "copied $copies registers of $module for $to"
+}
+copy_output_registers wheel_exchange xch_e_out xch_w_out
+
 # flops take the name of the register they hold
 yosys rename -wire t:*DFF*
 
