@@ -24,7 +24,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all libraries synth-station floorplan-station pdn-station place-station station-sizes \
-  check-floorplan scan-shift bump-sources check-bump-sources early early-station early-top early-top-run bench model pictures signoff signoff-station signoff-top scan-shift-final ci ci-function ci-station-design clean-station FORCE
+  check-floorplan scan-shift scan-shift-probe bump-sources check-bump-sources early early-station early-top early-top-run bench model pictures signoff signoff-station signoff-top scan-shift-final handoff ci ci-function ci-station-design clean-station FORCE
 
 all: place-station
 
@@ -61,6 +61,7 @@ STATION_DESIGN := designs/tse_station.json
 STATION_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(STATION_DESIGN)"))["files"]))')
 STATION_SDC := constraints/tse_station.func.sdc
 OPENROAD_COMMON := flow/common/platform.tcl flow/common/read_design.tcl
+ROUTING_TCL := flow/common/routing.tcl
 SCAN_TCL := flow/common/scan.tcl
 STATION_ENV = DESIGN=tse_station REPORT_DIR=$(STATION)/reports SDC=$(STATION_SDC)
 
@@ -115,7 +116,7 @@ $(STATION)/5_1_cts.odb: $(STATION)/cts.stamp | $(LIBERTY)
 	  $(OPENROAD_RUN) flow/tse_station/cts.tcl,5_1_cts)
 
 $(STATION)/route.stamp: $(STATION)/5_1_cts.odb FORCE
-	$(call stamp,$< $(STATION_SDC) flow/tse_station/route.tcl $(OPENROAD_COMMON),$(ROUTE_THREADS))
+	$(call stamp,$< $(STATION_SDC) flow/tse_station/route.tcl $(ROUTING_TCL) $(OPENROAD_COMMON),$(ROUTE_THREADS))
 
 $(STATION)/5_2_route.odb: $(STATION)/route.stamp | $(LIBERTY)
 	$(call run_stage,$(STATION_ENV) CLOCK_TREE=$(STATION)/5_1_cts.odb DATABASE=$@ ROUTE_THREADS=$(ROUTE_THREADS) \
@@ -123,7 +124,7 @@ $(STATION)/5_2_route.odb: $(STATION)/route.stamp | $(LIBERTY)
 
 # hold margin and router markers on the routed database
 $(STATION)/eco.stamp: $(STATION)/5_2_route.odb FORCE
-	$(call stamp,$< $(STATION_SDC) flow/tse_station/eco.tcl $(OPENROAD_COMMON),$(ROUTE_THREADS))
+	$(call stamp,$< $(STATION_SDC) flow/tse_station/eco.tcl $(ROUTING_TCL) $(OPENROAD_COMMON),$(ROUTE_THREADS))
 
 $(STATION)/5_3_eco.odb: $(STATION)/eco.stamp | $(LIBERTY)
 	$(call run_stage,$(STATION_ENV) ROUTED=$(STATION)/5_2_route.odb DATABASE=$@ ROUTE_THREADS=$(ROUTE_THREADS) \
@@ -182,6 +183,23 @@ scan-shift: $(STATION)/4_place.odb | $(LIBERTY)
 	$(PYTHON) scripts/scan_shift.py --database $< --chains $(STATION)/reports/scan_chains.txt --top tse_station \
 	  --work $(SCAN_BUILD)/tse_station --threads $(THREADS) --models $(SCAN_MODELS)
 
+# The same shift must fail on both chains with two chains' inputs swapped in
+# the bench, and again with their flop lists swapped and the ports kept, or
+# the check could not tell the chains apart at their ports or inside. Two
+# chains of one length keep the second case from passing on the flop count.
+SCAN_PROBE_SWAP := 0,1
+
+scan-shift-probe: $(STATION)/4_place.odb | $(LIBERTY)
+	@mkdir -p $(SCAN_BUILD)
+	! $(PYTHON) scripts/scan_shift.py --database $< --chains $(STATION)/reports/scan_chains.txt --top tse_station \
+	  --work $(SCAN_BUILD)/probe --threads $(THREADS) --models $(SCAN_MODELS) --swap-chains $(SCAN_PROBE_SWAP) \
+	  | tee $(SCAN_BUILD)/probe.txt
+	grep -qx '0 passed, 2 failed' $(SCAN_BUILD)/probe.txt
+	! $(PYTHON) scripts/scan_shift.py --database $< --chains $(STATION)/reports/scan_chains.txt --top tse_station \
+	  --work $(SCAN_BUILD)/probe_lists --threads $(THREADS) --models $(SCAN_MODELS) --swap-lists $(SCAN_PROBE_SWAP) \
+	  | tee $(SCAN_BUILD)/probe_lists.txt
+	grep -qx '0 passed, 2 failed' $(SCAN_BUILD)/probe_lists.txt
+
 # shared with the top flow
 STATION_BUILD := $(STATION)
 STATION_ODB := $(STATION)/4_place.odb
@@ -193,6 +211,7 @@ EARLY_VIEWS ?= $(STATION)/views
 
 # the project's own checks on the final layouts
 -include flow/checks.mk
+-include flow/handoff.mk
 -include flow/sim.mk
 
 # constraints and taps before routing
@@ -258,9 +277,13 @@ ci:
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # and the project's own checks. Each step runs even when an earlier one
-# fails, and the summary names the failures.
-SIGNOFF_STEPS := final-station signoff-station final-top handoff-top check-bump-sources signoff-top \
-  checks scan-shift-final four-state
+# fails, and the summary names the failures. The partition's sign-off run
+# goes on beside the top's layout steps, and the top's sign-off run, which
+# reads the partition's verdict, waits for it.
+SIGNOFF_FIRST_STEPS := libraries final-station
+SIGNOFF_PARTITION_STEPS := signoff-station
+SIGNOFF_STEPS := final-top check-bump-sources signoff-top checks handoff scan-shift-final scan-shift-probe four-state
+SIGNOFF_LOGS := $(BUILD)/logs/signoff
 
 signoff-station: $(SRAM_POWER_VIEWS)
 	$(SIGNOFF) run signoff/tse_station.toml
@@ -272,15 +295,22 @@ scan-shift-final:
 	$(MAKE) --no-print-directory SCAN_TOP_DATABASE=$(TSE_BUILD)/6_final.odb scan-shift-top
 
 signoff:
-	@passed=0; failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
-	  else \
-	    failed="$$failed $$step"; echo "signoff: $$step FAILED"; \
-	  fi; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	step() { \
+	  if $(MAKE) --no-print-directory $$1 > $(SIGNOFF_LOGS)/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
+	  cat $(SIGNOFF_LOGS)/$$1.log; echo "signoff: $$1 $$result" | tee $(SIGNOFF_LOGS)/$$1.result; \
+	}; \
+	for first_step in $(SIGNOFF_FIRST_STEPS); do step $$first_step; done; \
+	{ for partition_step in $(SIGNOFF_PARTITION_STEPS); do step $$partition_step; done > $(SIGNOFF_LOGS)/partition.out; } & \
+	partition=$$!; \
+	for top_step in $(SIGNOFF_STEPS); do \
+	  if [ $$top_step = signoff-top ]; then wait $$partition || true; cat $(SIGNOFF_LOGS)/partition.out; fi; \
+	  step $$top_step; \
 	done; \
-	echo "$$passed passed, failed:$${failed:- none}"; \
+	wait; \
+	passed=$$(cat $(SIGNOFF_LOGS)/*.result | grep -c ' passed$$' || true); \
+	failed=$$(grep -l ' FAILED$$' $(SIGNOFF_LOGS)/*.result | xargs -r -n1 basename | sed 's/\.result$$//' | tr '\n' ' ' || true); \
+	echo "$$passed passed, failed: $${failed:-none}"; \
 	[ -z "$$failed" ]
 
 clean-station:

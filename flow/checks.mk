@@ -58,6 +58,19 @@ clock-insertion: | $(LIBERTY)
 	  > $(CHECKS)/insertion_delay.csv || true
 	$(call check_summary,clock_insertion)
 
+# the worst setup path through each placement's ports at the slow corner,
+# split between the partitions and the top against the partition budgets
+.PHONY: partition-budgets
+partition-budgets: | $(LIBERTY)
+	@mkdir -p $(CHECKS)/partition_budgets
+	@rm -f $(CHECKS)/partition_budgets/*.txt $(CHECKS)/partition_budgets.csv
+	@run=$(CHECKS)/partition_budgets/slow; \
+	echo "partition budgets, slow corner"; \
+	CORNER=slow SDC=constraints/tse.func.sdc TABLE=$(CHECKS)/partition_budgets.csv RESULTS=$$run.txt \
+	  $(FLAT_ENV) $(STA_RUN) scripts/partition_budgets.tcl > $$run.log 2>&1 \
+	  || echo "FAIL partition_budgets/slow stopped, see $$run.log" >> $$run.txt
+	$(call check_summary,partition_budgets)
+
 # utilization, hold-buffer and SLVT shares, and clock-pin slew at each level,
 # mode and corner
 layout-figures: | $(LIBERTY)
