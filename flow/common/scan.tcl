@@ -252,7 +252,8 @@ proc scan_connect {members scan_in scan_out} {
 # Chains are {scan_in scan_out clock}. Each holds scan flops of its own
 # clock alone, in a serpentine through their places, and the chains of one
 # clock differ in length by one flop at most. The kit's SDFH has QN only,
-# so a chain of odd length inverts. The report has one row a chain.
+# so a chain of odd length inverts. The report has one row a chain, then
+# its flops from scan_in to scan_out, one a line.
 proc scan_stitch {chains report} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -333,6 +334,9 @@ proc scan_stitch {chains report} {
       incr wire [scan_distance $from $out_pin]
       set row [format "%s %s %s %d %.1f" $scan_in $scan_out $clock [llength $members] [expr {double($wire) / $micron}]]
       puts $channel $row
+      foreach inst $members {
+        puts $channel "  [$inst getName]"
+      }
       puts "scan chain $row"
     }
   }
