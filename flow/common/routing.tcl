@@ -172,12 +172,45 @@ proc layout_changes {block snapshot} {
   return [dict create added $added changed $changed removed $removed]
 }
 
-# The wires of every net whose pins changed, or that reaches a changed
-# cell, or that is named in extra, are destroyed for the router to route
-# anew. Every other net keeps its wires. The result is the nets rerouted.
-proc destroy_changed_wires {block snapshot changes extra} {
+# Cells in the rows of the named cells and the rows beside them, within a
+# margin of each named cell's sides
+proc neighbour_cells {block names margin} {
+  set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set rows {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set found {}
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    set height [$box getDY]
+    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      foreach entry [dict get $rows $y] {
+        lassign $entry left right other
+        if {$right >= [$box xMin] - $reach && $left <= [$box xMax] + $reach} {
+          dict set found $other 1
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The wires of every net whose pins changed, that reaches a changed cell or
+# a cell named in near, or that is named in extra, are destroyed for the
+# router to route anew. Every other net keeps its wires. The result is the
+# nets rerouted.
+proc destroy_changed_wires {block snapshot changes extra {near {}}} {
   set connections [dict get $snapshot connections]
-  set changed [dict get $changes changed]
+  set reached [dict merge [dict get $changes changed] $near]
   set rerouted {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -188,21 +221,78 @@ proc destroy_changed_wires {block snapshot changes extra} {
       || [dict get $connections $name] ne [net_pins $net]}]
     if {!$redo} {
       foreach iterm [$net getITerms] {
-        if {[dict exists $changed [[$iterm getInst] getName]]} {
+        if {[dict exists $reached [[$iterm getInst] getName]]} {
           set redo 1
           break
         }
       }
     }
     if {$redo} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+      destroy_wire $net
       lappend rerouted $name
     }
   }
   return $rerouted
+}
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Detailed routing of a database in a session of its own, which writes the
+# routed database. The router stops with DRT-1231 where a pin that keeps
+# its neighbours' old wires has no access point left, so the wires of every
+# net on that cell and its neighbours are destroyed, and the routing is run
+# again, up to a few times. The result is the violation and antenna counts
+# and the cells so freed.
+proc route_in_session {block stem output drc_report antenna_report} {
+  global threads
+  set freed {}
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    write_db $stem.unrouted.odb
+    set script [join [list \
+      "source flow/common/read_design.tcl" \
+      [list read_db $stem.unrouted.odb] \
+      [list set_thread_count $::env(ROUTE_THREADS)] \
+      [list detailed_route -output_drc $drc_report -verbose 1] \
+      [list set_thread_count $threads] \
+      "puts \"violations \[drt::detailed_route_num_drvs\]\"" \
+      [list check_antennas -report_file $antenna_report] \
+      "puts \"antennas \[ant::antenna_violation_count\]\"" \
+      [list write_stage $output]] "\n"]
+    set log $stem.route_$attempt.log
+    set failed [catch {exec [info nameofexecutable] -exit -no_init -threads $threads << $script > $log 2>@ stderr}]
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {!$failed && [regexp -line {^violations (\d+)$} $text -> violations] && [regexp -line {^antennas (\d+)$} $text -> antennas]} {
+      file delete $stem.unrouted.odb
+      return [list $violations $antennas [dict keys $freed]]
+    }
+    if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> name]} {
+      error "detailed routing stopped, see $log"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "detailed routing stopped at $name, which is not in the database, see $log"
+    }
+    puts "detailed routing attempt $attempt stopped at $name without access; its neighbours' nets are routed again"
+    set cells [neighbour_cells $block [list $name] 2.0]
+    dict set cells $name 1
+    foreach other [dict keys $cells] {
+      dict set freed $other 1
+      foreach iterm [[$block findInst $other] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          destroy_wire $net
+        }
+      }
+    }
+  }
+  error "detailed routing stopped on pins without access after four attempts"
 }
 
 proc added_area {block added} {

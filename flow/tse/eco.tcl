@@ -135,13 +135,15 @@ set moving [legalize_changed $block $snapshot]
 check_placement -verbose -report_file_name $reports/eco_place_check.rpt
 set changes [layout_changes $block $snapshot]
 
-# only changed nets and the nets at the input's markers are routed again
-set rerouted [destroy_changed_wires $block $snapshot $changes $marker_nets]
+# Only changed nets, the nets at the input's markers and the nets of cells
+# that abut a changed cell are routed again. With its neighbours' old wires
+# kept, a pin of such a cell can be left without access (DRT-1231).
+set neighbours [neighbour_cells $block [dict keys [dict get $changes changed]] 0.5]
+set rerouted [destroy_changed_wires $block $snapshot $changes $marker_nets $neighbours]
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 place_fillers $reports/eco_fill_check.rpt
-lassign [route_detailed $reports/eco_drc.rpt $reports/eco_antenna.rpt] violations antennas
-
-write_stage $::env(DATABASE)
+lassign [route_in_session $block $stem $::env(DATABASE) $reports/eco_drc.rpt $reports/eco_antenna.rpt] \
+  violations antennas freed
 
 # timing on the routed result
 extract_in_session $::env(DATABASE) $stem.spef [list $::env(STATION_LIB)]
@@ -188,7 +190,8 @@ dict for {pin slack} $shift_before {
 dict for {pin slack} $shift_after {
   puts $channel [format "  %s %.1f ps after" $pin $slack]
 }
-puts $channel "nets routed again [llength $rerouted] of $signal_nets, of them [dict size $marker_nets] at the input's markers"
+puts $channel [format "nets routed again %d of %d: %d at the input's markers, the rest of changed cells and their %d neighbours; cells freed after the router stopped %d" \
+  [llength $rerouted] $signal_nets [dict size $marker_nets] [dict size $neighbours] [llength $freed]]
 puts $channel [format "items under the limits or margins: %d before, %d after, %d of them also before" \
   [llength $items_before] [llength $items_after] [llength $returned]]
 foreach item $returned {
