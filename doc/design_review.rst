@@ -2,10 +2,14 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the
-requirements and the plan, each hunting one kind of failure. A second
-reading of the plan added the cases S1 to S6. Every row below held for the
-plan as it then stood. The fix is in the specification, and the last column
-names the bench run (``+test=NAME``) or flow run that covers it.
+requirements, the plan and the locked limits, each hunting one kind of
+failure, and by a fourth reading with no set focus. A second reading of the
+plan added the cases S1 to S6. Every row of the first three tables held for
+the plan as it then stood, and its fix is in the specification. Findings that
+the review called lesser, or answered with a statement in the specification,
+are listed as minor (L1 to L10). The last table holds the cases found during
+closure (C1 to C9), each from a run record. The last column names the bench
+run (``+test=NAME``) or the flow run that covers each row.
 
 Ordinary operation
 ------------------
@@ -25,15 +29,15 @@ Ordinary operation
        its partner near -3992 in sector 6, and a wrong sector-6 candidate
        can win.
      - serious
-     - Predictions kept at 15 bits, unsaturated; candidates of sectors k-1
-       and k+1 moved by the station's sector pitch before comparison.
+     - Predictions kept at 15 bits, unsaturated. Candidates of sectors k-1
+       and k+1 are moved by the station's sector pitch before comparison.
      - ``sector_edges`` (every edge and the 11/0 wrap, against the model)
    * - R2
      - A pair spanning sectors 5 and 6 is found by both seeds one cycle apart,
        so every boundary-crossing muon was sent twice.
      - serious
-     - Groups are held one cycle; a next-cycle group that shares a segment is
-       merged into the held one and removed (see S2).
+     - Groups are held one cycle, and a next-cycle group that shares a
+       segment is merged into the held one and removed (see S2).
      - ``merging``
    * - R3
      - The latency bound was stated from any segment of a track. A
@@ -41,19 +45,18 @@ Ordinary operation
        bench measuring from every segment fails by design.
      - serious
      - Latency counts from the seed segment to the track it leads (23 edges).
-     - ``latency_crossings`` (previous-crossing and wrap matches, figure from
-       seeds); ``workload``
+     - ``latency_crossings`` (wrap matches, figure from seeds), ``workload``
    * - R4
      - Cross-wheel cancellation compared seed positions of different stations,
        so no threshold both cancels a split muon and spares two near ones.
      - serious
-     - Every track carries its MB2 position (measured or predicted) and the
+     - Every track carries its MB2 position (measured or predicted), and the
        exchange compares that.
      - ``exchange`` (neighbour wheels modelled)
    * - R5
      - A straight four-station muon gave only three-station candidates.
      - medium
-     - Candidates that share a segment merge transitively; on a conflict in
+     - Candidates that share a segment merge transitively. On a conflict in
        one station the nearer match stands.
      - ``merging``
    * - S1
@@ -62,14 +65,15 @@ Ordinary operation
        +4100, and cancellation deleted a real track about 8000 units away.
      - serious
      - MB2 match positions are moved into the seed's sector by the matcher
-       (MB2's pitch); MB2 predictions from MB3 by the spine's copy of MB2's
-       pitch. Carried at 15 bits in the track and the exchange word.
+       (MB2's pitch), and MB2 predictions from MB3 by the spine's copy of
+       MB2's pitch. Both are carried at 15 bits in the track and the
+       exchange word.
      - ``merging``, ``exchange``
    * - S2
      - A muon with MB1 and MB2 in sector k and MB3 and MB4 in sector k+1 gave
        two tracks, or lost MB4, under the previous-pair drop.
      - serious
-     - Cross-cycle merge into the held groups before ranking; latency 23.
+     - Cross-cycle merge into the held groups before ranking, latency 23.
      - ``merging``
    * - S3
      - An MB3-MB4 track without MB2, found only by the MB4 seed, had no MB2
@@ -82,9 +86,37 @@ Ordinary operation
      - A link raising ``seg_frame`` every 8 cycles kept the frame count below
        12, so table access never got a slot and the APB hung.
      - serious
-     - A wait counter in ``table_access``: after 28 cycles without a slot the
-       next cycle is taken and its segments dropped and counted.
+     - A wait counter in ``table_access``. After 28 cycles without a slot the
+       next cycle is taken and its segments are dropped and counted.
      - ``table_stuck``, ``frame_errors``
+   * - L1
+     - A slot that received no segment for eight crossings would keep an
+       entry whose 3-bit tag matches the current crossing again.
+     - minor
+     - Each slot is rewritten in its frame cycle of every crossing, with
+       valid low where no segment came.
+     - ``random`` and ``workload``, every output against the model
+   * - L2
+     - The plan did not say whether cancellation acts before or after the
+       best two are chosen, nor whether a cancelled track is replaced.
+     - minor
+     - The best two are chosen before cancellation, and a cancelled one is
+       not replaced.
+     - ``exchange``
+   * - L3
+     - The plan did not say which angle is compared with the candidate's.
+     - minor
+     - The predicted angle (the seed's corrected angle plus the table's
+       angle step) is compared with the candidate's angle against the
+       station's angle threshold.
+     - ``random`` (window and angle limits, one inside and one outside)
+   * - L4
+     - Choosing the window depth by cell count was challenged.
+     - minor
+     - None. The requirements name the window depth as the sizing parameter,
+       with 1 to 3 accepted, and the function is defined at each value.
+     - cell counts of the first synthesis (*Window depth from the first
+       synthesis*, 2533832)
 
 Limits, errors and mode changes
 -------------------------------
@@ -99,11 +131,11 @@ Limits, errors and mode changes
      - Fix
      - Covered by
    * - E1
-     - Table access waited for an idle lane; a link stuck valid or
-       ``seg_frame`` stuck high starved it and ``apb_pready`` stayed low.
-       Lane copies could be written cycles apart.
+     - Table access waited for an idle lane. A link stuck valid or
+       ``seg_frame`` stuck high starved it and ``apb_pready`` stayed low,
+       and the two lane copies could be written cycles apart.
      - serious
-     - Table access owns frame cycles 12 to 27 on both lanes at once; the
+     - Table access owns frame cycles 12 to 27 on both lanes at once, and the
        frame counter restarts only on a rising edge.
      - ``table_stuck`` (stuck link, stuck frame, ``presetn`` during a write)
    * - E2
@@ -114,8 +146,8 @@ Limits, errors and mode changes
      - ``core_reset``, ``both_resets``, gate-level runs from random and
        all-ones starts, the four-state reset run
    * - E3
-     - A fully synchronous reset took effect late and needed a running clock;
-       ``trk_valid`` could be high with ``rst_n`` low.
+     - A fully synchronous reset took effect late and needed a running clock,
+       and ``trk_valid`` could be high with ``rst_n`` low.
      - serious
      - Two-stage DFFASRHQNx1 synchronizers, stated edge counts and minimum
        lengths.
@@ -125,8 +157,8 @@ Limits, errors and mode changes
        clock-gate enables, so registers could enter reset on different edges
        and an exchange word could leave half cleared.
      - serious
-     - Two ordinary flip-flops follow each synchronizer; every synchronous
-       reset and gate enable comes from the second.
+     - Two ordinary flip-flops follow each synchronizer, and every
+       synchronous reset and gate enable comes from the second.
      - ``core_reset`` (edge counts), sign-off timing of the reset nets
    * - S6
      - ``presetn`` during a pending table write cleared the held address and
@@ -135,6 +167,22 @@ Limits, errors and mode changes
      - ``cfg_sequencer`` copies command, address and data into ``clk``
        registers when the request arrives and uses only the copy.
      - ``apb_reset``, ``table_stuck``
+   * - L5
+     - The kit's SRAM model sets its output unknown when not enabled and ORs
+       each write into the word, so a four-state run on it reads unknowns,
+       and wrong words after a rewrite.
+     - minor
+     - The four-state run uses an SRAM model whose write replaces the word,
+       and the wrappers use read data only in the cycle after a read.
+     - ``make four-state`` (FOUR-STATE PASS, *Both levels from a clean
+       checkout: make signoff*, 12e061f)
+   * - L6
+     - A reset release can hide an APB setup phase, so a slave that waits
+       for one loses the transfer.
+     - minor
+     - A transfer starts on ``apb_psel`` alone (Interface, Transfers).
+     - ``apb_reset``, ``both_resets`` (an access in the first cycle after
+       each reset)
 
 Budgets and general
 -------------------
@@ -152,32 +200,202 @@ Budgets and general
      - The size ceiling is twice each level's estimate, so a partition three
        times the plan passes the size check.
      - serious
-     - None to the ceiling: synthesis settings move the count by half. The
-       outline goal at RTL freeze and the utilization script hold the area.
-     - cell counts at first synthesis (runs/window_depth.rst)
+     - None to the ceiling, since synthesis settings move the count by half.
+       The outline goals (14,950 um2 for the partition, 74,500 um2 for the
+       top) and the utilization check hold the area.
+     - cell counts at first synthesis (*Window depth from the first
+       synthesis*, 2533832), ``make checks`` utilization, sign-off goals
    * - B2
      - Sign-off adds the SRAM figure to the SRAM Liberty's own clock power,
        about 3 mW too much per macro.
      - serious
      - A run-time SRAM Liberty without internal power for sign-off.
-     - partition sign-off power report: 13.52 mW in the SRAMs, 13.0 mW as
-       specified and 0.52 mW of leakage (runs/station_eco.rst)
+     - partition sign-off power, 13.52 mW in the SRAMs, 13.0 mW as specified
+       and 0.52 mW of leakage (*Partition ECO and first passing sign-off*,
+       cfe8500)
    * - B3
      - Port registers must sit within 44.6 ps of their level's mean arrival,
        and the plan hung the south and north banks at different trunk
        heights.
      - serious
-     - 35 ps budget; banks fed from matched taps of one level.
-     - sign-off clocks check, every corner: partition passed (10.7 ps at SS,
-       runs/station_eco.rst), top passed (14.8 ps at SS, runs/top_route.rst)
+     - A 35 ps budget, with the banks fed from matched taps of one level.
+     - sign-off clocks check at every corner, partition 10.7 ps at SS
+       (*Partition ECO and first passing sign-off*, cfe8500), top 17.0 ps at
+       SS (*Top ECO on the extracted routed top*, 3fc67a6)
    * - G1
      - Bumps 57 um apart scale to 3.2% of drop at the top, over its 2.0%.
      - serious
-     - Each rail's bumps on a 40 um grid or finer, interleaved; the first power
-       run sets the pitch.
-     - sign-off ir check: partition 0.68% over its pins
-       (runs/station_eco.rst); top 0.82% fed at the bump sites of
-       signoff/tse.bumps.toml (runs/top_route.rst)
+     - Each rail's bumps on a 40 um grid, interleaved. The pitch stayed at
+       40 um after the first power run.
+     - sign-off ir check, partition 0.68% over its pins (*Partition ECO and
+       first passing sign-off*, cfe8500), top 0.79% at the bump sites
+       (*Top ECO on the extracted routed top*, 3fc67a6)
+   * - L7
+     - The plan's 26,000 cells are placed cells, which its outline of the
+       partition did not allow for.
+     - minor
+     - The outline is sized from the netlist with scan flops and the growth
+       measured on the routed partition (Specification, Sizes).
+     - ``make checks`` utilization on the final layout, sign-off outline goal
+   * - L8
+     - Duplicate removal had no stage of its own in the schedule.
+     - minor
+     - A stage of its own, since replaced by the cross-cycle merge (S2).
+     - latency figure of the sign-off bench, 23 cycles at both levels
+   * - L9
+     - The partition's height was not tied to its SRAMs.
+     - minor
+     - The SRAM column sets the partition's height.
+     - ``make check-floorplan`` (macro places and orientation)
+   * - L10
+     - A partition timing view written with the inputs' driving cell counts
+       that cell's delay (about 25 ps) into every arc and hides hold at the
+       top.
+     - minor
+     - Views are written one corner per session from constraints without
+       ``set_driving_cell``.
+     - flat timing over both levels (``make checks``), which found the top's
+       own misses and nothing inside the partitions (*Top clock tree,
+       routing and final layout*, d0e79de)
+
+Closure
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The top's ECO destroyed every signal wire and routed the whole top
+       again (35,156 violations at the first iteration, 50 minutes of
+       detailed routing, 19.5 GB). Nets that the ECO had repaired on their
+       extraction came out over the slew limit again (*Top ECO on the
+       extracted routed top*, 3fc67a6).
+     - medium
+     - The top's ECO routes again only the nets that it changed, with
+       incremental global and detailed routing, as the partition's ECO does.
+       Its report counts the nets routed again and any miss that returns.
+     - the top's ECO stage in the final ``make signoff``, recorded in *Top
+       ECO on the extracted routed top*
+   * - C2
+     - After the top's ECO, 32 pins of the input bank stayed over the 320 ps
+       slew limit at SS, worst 420 ps (*Top ECO on the extracted routed top*,
+       3fc67a6). The segment buses extract more capacitance than the scaled
+       estimates give them.
+     - serious
+     - Repair at placement, at global route and in the ECO keeps 30% of the
+       slew and capacitance limits in hand, on estimates scaled as
+       extracted.
+     - sign-off electrical check of the top in the final ``make signoff``
+   * - C3
+     - One register a bit drove both exchange outputs, whose pins lie in
+       the west and east halves of the north edge, 25 um apart, through one
+       inverter behind the register's QN, and ``xch_w_out[24]`` missed setup
+       by 0.1 ps at placement (*Top-level placement*, 6e85850). The RTL
+       sends the same register to both outputs, so there was no merge in
+       synthesis to stop, as that record had said.
+     - medium
+     - Synthesis copies each of the 64 output registers of the east group
+       for the west group and keeps both copies from ``opt_merge``, so each
+       group's registers stand beside its own pins.
+     - worst ``xch_w_out`` and ``xch_e_out`` paths at SS before and after,
+       in *Closure of the top*
+   * - C4
+     - The top's last layouts were built by hand in working builds, with
+       detailed routing on 4 threads in some runs and 8 in others. The
+       router's result depends on its thread count, so make would not
+       rebuild the layouts whose figures are recorded.
+     - serious
+     - The final layout of each level comes from ``make signoff`` in a clean
+       checkout, with the thread counts fixed in the Makefile (4, and 8 for
+       detailed routing), and the routing count held in the stamps of the
+       route and ECO stages.
+     - the final ``make signoff`` and its run record
+   * - C5
+     - Sign-off's mutant draw left survivors: ``track_builder.sv:541``
+       (``group_valid[i]`` stuck at 1), ``correction.sv:127`` (a bit of
+       ``ANG_MIN`` inverted), ``cfg_sequencer.sv:56`` (``state == IDLE``
+       stuck at 1), ``table_access.sv:92`` (``command_copy`` stuck at 1) and
+       ``candidate_store.sv:35`` and ``:36`` (the reset term of the store's
+       gate enables) (*Both levels from a clean checkout: make signoff*,
+       12e061f).
+     - medium
+     - Two bench cases kill two of them. ``latency_crossings`` places MB1
+       seeds whose angle plus offset lies one inside, at and one beyond each
+       saturation bound (``correction.sv:127``), and ``core_reset`` leaves
+       sector-10 candidates of tag 0 in the store when ``rst_n`` falls
+       (``candidate_store.sv:35``, slot 10). The others cannot be observed:
+       ``group_present[i]`` is set only with ``group_valid[i]``
+       (``track_builder.sv:541``); ``op_*`` is stable whenever the
+       sequencer leaves IDLE at the specified clocks
+       (``cfg_sequencer.sv:56``); every write loads both table copies in
+       the same cycle (``table_access.sv:92``); slot 0 is written again
+       before its first comparison after reset, and slot 11's inner
+       prediction is read only by sectors that do not compare it
+       (``candidate_store.sv:35`` and ``:36``).
+     - ``signoff run --only bench,mutants`` at both levels: the partition
+       catches 30 of 30 (was 29), the top 29 of 30 with 8 proved equivalent
+   * - C6
+     - The scan shift could not tell two chains of equal length swapped at
+       both ends, and no run showed that it would see a swap.
+     - medium
+     - The chain report lists each chain's flops. Each chain shifts a
+       pattern of its own, opening with its port number, and the bench reads
+       every listed flop in each cycle once the chain is full. A probe runs
+       two bad inputs (two chains' inputs swapped in the bench, and two
+       chains' flop lists swapped with the ports kept) and passes only when
+       both fail on both chains.
+     - ``make scan-shift-final`` and ``make scan-shift-probe`` in
+       ``make signoff``
+   * - C6
+     - The scan shift could not tell two chains of equal length swapped at
+       their ports, and no run showed that it would see a swap.
+     - medium
+     - Each chain shifts a stream of its own, opening with its chain
+       number, and a probe run swaps two chains' inputs in the bench and
+       must fail on both. A swap at both the input and the output leaves each
+       port pair a chain of the right length, which no shift can see.
+     - ``make scan-shift-final`` and ``make scan-shift-probe`` in the final
+       run
+   * - C7
+     - The two ECO stages and the two route stages each carried their own
+       copy of the same procedures, and the copies had drifted apart. The
+       top's ECO stopped in its last report on a variable that its copy
+       never set (*Top ECO on the extracted routed top*, 3fc67a6).
+     - minor
+     - Extraction in a session of its own, timing summaries, the cell and
+       net snapshot, legalization of changed cells, rerouting of changed
+       nets, filler and detailed routing are shared procedures of both
+       levels.
+     - both levels' route and ECO stages running to their end in the final
+       ``make signoff``
+   * - C8
+     - The top kept +11.7 ps of setup at SS after its ECO (*Top ECO on the
+       extracted routed top*, 3fc67a6). A taller track-builder region was
+       compared only at global route, on estimates without coupling, where
+       it lost 8.4 ps (*Top: wire estimates against extraction*, 12e061f).
+     - minor
+     - If the final run leaves the top less than 15 ps of setup at SS, the
+       track-builder region is made taller and the two regions are compared
+       routed and extracted.
+     - the top's setup at SS in the final ``make signoff``, and a routed run
+       with the taller region where that is under 15 ps
+   * - C9
+     - Found by reading the RTL, not run: if ``presetn`` falls during a table
+       access and a new request arrives before that access ends, the
+       sequencer waits for the request to drop while the APB side waits for
+       the acknowledge. At the specified 10 ns pclk and four-period
+       ``presetn`` minimum the access ends first, so it cannot happen; at a
+       2 ns pclk it could.
+     - minor
+     - None in this release, since the specified clocks exclude it. The
+       bench runs every ``presetn`` case at 10 ns.
+     - the ``apb_reset`` and ``both_resets`` cases at the specified pclk
 
 Limitations kept
 ----------------
