@@ -94,19 +94,21 @@ Top-level ports
    * - ``xch_w_in``
      - 64
      - in
-     - candidates of the western wheel
+     - candidates of the western wheel (the mask fields [3:0] and [35:32]
+       are not read)
    * - ``xch_w_out``
      - 64
      - out
-     - own candidates to the western wheel
+     - own candidates to the western wheel, from registers of their own
    * - ``xch_e_in``
      - 64
      - in
-     - candidates of the eastern wheel
+     - candidates of the eastern wheel (the mask fields [3:0] and [35:32]
+       are not read)
    * - ``xch_e_out``
      - 64
      - out
-     - own candidates to the eastern wheel
+     - own candidates to the eastern wheel, from registers of their own
    * - ``scan_en``
      - 1
      - in
@@ -118,16 +120,51 @@ Top-level ports
    * - ``scan_in``
      - 10
      - in
-     - chains 0 to 7: partitions (two each, ``u_mb1`` first), 8: spine ``clk``, 9: spine ``pclk``
+     - one bit per chain (see Scan chains)
    * - ``scan_out``
      - 10
      - out
-     - as ``scan_in``
+     - one bit per chain, as ``scan_in``
 
 Every input is sampled by a register at its first edge and every output is
-driven by a register. Segments are taken without backpressure, two per
-station in every segment cycle. Scan chains are stitched after placement; in
-the RTL ``scan_out`` is driven low.
+driven by a register. ``xch_w_out`` and ``xch_e_out`` carry the same word,
+each from a register bank of its own beside its pins. Segments are taken
+without backpressure, two per station in every segment cycle.
+
+Scan chains
+~~~~~~~~~~~
+
+Scan chains are stitched after placement, and in the RTL ``scan_out`` is
+driven low. Each chain lies in one clock domain and one level, and its ports
+are timed against its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Level
+     - Clock
+   * - 0, 1
+     - ``u_mb1``
+     - ``clk``
+   * - 2, 3
+     - ``u_mb2``
+     - ``clk``
+   * - 4, 5
+     - ``u_mb3``
+     - ``clk``
+   * - 6, 7
+     - ``u_mb4``
+     - ``clk``
+   * - 8
+     - spine
+     - ``clk``
+   * - 9
+     - spine
+     - ``pclk``
+
+The scan flop has only an inverted output, so a chain of odd length
+delivers its data inverted at ``scan_out``.
 
 Partition ports (``tse_station``)
 ---------------------------------
@@ -331,10 +368,8 @@ Where requests meet
      - The access completes with ``apb_pslverr``. A table write in progress is either done in both copies or not at all.
    * - Core-domain access while ``rst_n`` is low
      - Completes at once with ``apb_pslverr``.
-   * - Core-domain access in the first ``pclk``
-     - Completes with ``apb_pslverr`` or normally; the order
-   * - cycle after ``rst_n`` rises
-     - is free within the synchronizer delay.
+   * - Core-domain access in the first ``pclk`` cycle after ``rst_n`` rises
+     - Completes with ``apb_pslverr`` or normally; the order is free within the synchronizer delay.
    * - ``presetn`` during a core-domain access
      - An operation that the core side has copied completes (a write takes effect); its acknowledge is dropped. One not yet copied is lost. The order is free only within the synchronizer delay.
    * - ``presetn`` low

@@ -39,10 +39,11 @@ Crossing tag                 3 bits  counts frames modulo 8
 ============================ ======= =========================================
 
 D is a parameter of ``tse_station`` (accepted 1 to 3, planned 2). It was set
-to 1 from the cell counts of the first synthesis, which came nearest the
-planned 26,000 cells per partition at that depth (runs/ gives the counts).
-With D = 1 only the current crossing takes part, so sector 0 has no sector
-k-1 candidates at all; the rules below are written for any D.
+to 1 because that depth came nearest the planned 26,000 cells per partition
+in the first synthesis (32,930 cells at D = 1 and 52,681 at D = 2, run record
+*Window depth from the first synthesis*, commit 2533832). With D = 1 only the
+current crossing takes part, so sector 0 has no sector k-1 candidates at
+all. The rules below are written for any D.
 
 Data formats
 ------------
@@ -463,6 +464,7 @@ even if ``presetn`` falls, but its acknowledge is dropped. ``rst_n`` must be
 held low for at least 4 ``pclk`` periods (40 ns) and ``presetn`` for at least
 4 ``pclk`` periods, with both clocks running.
 
+
 Floorplan
 ---------
 
@@ -473,92 +475,427 @@ MB2 to MB3 link runs diagonally through the spine. MB1 and MB3 are placed R0
 on the west and MB2 and MB4 are placed MY on the east, so every partition's
 ports face the spine in the same vertical order.
 
-The partition's four SRAMs stand in one column along its far (west) edge,
-placed MY so that their pins face the spine, in the order lane 0 alignment,
-lane 0 extrapolation, lane 1 extrapolation and lane 1 alignment from south to
-north, so that each lane's correction logic sits between its two tables. The
-candidate store and the matchers lie between the SRAM column and the ports.
-On the port edge, from south to north, come the segment inputs and frame
-strobe, the configuration bus and scan, the clock pin at the midpoint, the
-extrapolation ports with each output bit beside the input bit that its
-partner across the spine receives, and the match and seed records at the
-north end. Partitions route on M1 to M6.
+=========== ======= ================= ===========
+Instance    Station Origin (um)       Orientation
+=========== ======= ================= ===========
+``u_mb1``   MB1     0.000, 0.000      R0
+``u_mb2``   MB2     127.750, 0.000    MY
+``u_mb3``   MB3     0.000, 175.392    R0
+``u_mb4``   MB4     127.750, 175.392  MY
+=========== ======= ================= ===========
 
-The spine holds the input registers, APB, crossing and reset synchronizers
-at its south end, match collection, track builder and ranker in its upper
-middle, and the exchange and track output registers at its north end beside
-their pins. The top routes on M1 to M7, and M8 and M9 carry power only. The
-channels between partitions are at most 10 um wide.
+The spine runs from x = 87.750 um to 127.750 um over the whole height, and
+only the spine has rows. Its core stops four rows (1.080 um) short of the
+south and north edges, since the power grid generator drops vias that reach
+the die's edge. The channel between the two rows is 5.022 um wide. A
+partition abuts the spine, with no channel between them.
+
+Partition
+~~~~~~~~~
+
+The four SRAMs stand in one column at the west edge of the core, placed MY
+so that their pins face the spine, in the order lane 0 alignment, lane 0
+extrapolation, lane 1 extrapolation and lane 1 alignment from south to north.
+Each lane's correction logic therefore sits between its two tables.
+Neighbouring SRAMs are one M4 pitch (0.048 um) apart, which keeps every SRAM
+pin on an M4 track. Abutted, the wire to the lowest pin of the upper SRAM
+broke the M4 spacing to the lower SRAM's obstruction. Rows are cut 2 um
+around the column, which keeps cells off the SRAM pins and leaves room for
+their hold buffers. Taps stand every 25 um, inside the kit's 30 um. The
+candidate store and the matchers lie between the SRAM column and the ports.
+
+Every port is an M4 pin of 0.240 by 0.024 um on the east edge of the R0
+outline, each bus lowest bit first. The clock pin sits on the M4 track
+nearest the midpoint of the edge (85.164 um). The ports south of it are
+spread evenly from 1 um above the south edge to one track below the clock
+pin, and those north of it from one track above the clock pin to 1 um below
+the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 10
+
+   * - Order
+     - Ports, south to north
+     - Pins
+   * - 1
+     - ``seg_in0``, ``seg_in1``, ``seg_frame``, ``rst_n``
+     - 66
+   * - 2
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
+       ``cfg_rdata``
+     - 142
+   * - 3
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 5
+   * - 4
+     - ``clk``
+     - 1
+   * - 5
+     - ``ext_outer_out0`` alternating bit by bit with ``ext_from_inner0``,
+       then lane 1 likewise
+     - 172
+   * - 6
+     - ``ext_inner_out0`` alternating bit by bit with ``ext_from_outer0``,
+       then lane 1 likewise
+     - 172
+   * - 7
+     - ``mat_out0`` to ``mat_out3``
+     - 208
+   * - 8
+     - ``seed_out0``, ``seed_out1``
+     - 100
+
+The partner across the spine has the same order, so each extrapolation
+output bit lies one pin step from the input bit that receives it, and the
+MB1 to MB2 and MB3 to MB4 links cross the spine straight. The south half
+holds 213 pins about 0.39 um apart and the north half 652 pins about 0.13 um
+apart, against a minimum of two M4 pitches (0.096 um). The partition routes
+signals on M2 to M6 and its clock on M4 to M6, and its abstract closes M1 to
+M6 over the whole outline.
+
+Spine and top
+~~~~~~~~~~~~~
+
+The top's pins lie within the spine's width, on M5 on the south and north
+edges, at least two tracks (0.096 um) apart and 0.5 um clear of the
+partition edges. The ports of each section keep the order given, each bus in
+bit order. Each partition's segments enter on its own side of the clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 60 10
+
+   * - Edge
+     - Section (x, um)
+     - Ports
+     - Pins
+   * - south
+     - 88.250 to 107.250
+     - ``seg_mb1_0``, ``seg_mb1_1``, ``seg_mb3_0``, ``seg_mb3_1``,
+       ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``
+     - 186
+   * - south
+     - 107.750
+     - ``clk``, a 0.024 by 0.240 um M5 pin at the spine's centre
+     - 1
+   * - south
+     - 108.250 to 127.250
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``pclk``,
+       ``presetn``, ``rst_n``, ``seg_frame``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``, ``seg_mb4_0``, ``seg_mb4_1``,
+       ``seg_mb2_0``, ``seg_mb2_1``
+     - 188
+   * - north
+     - 88.250 to 102.546
+     - ``xch_w_in``, ``xch_w_out``
+     - 128
+   * - north
+     - 102.546 to 112.954
+     - ``trk_valid``, ``trk_data0``, ``trk_data1``
+     - 98
+   * - north
+     - 112.954 to 127.250
+     - ``xch_e_out``, ``xch_e_in``
+     - 128
+
+The spine's units are placed in regions found by instance name. Each region
+is as tall as its unit's cells need at half density over the spine's width,
+which leaves room for the repair buffers, scan flops and clock tree that join
+it later, and regions stay 5 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Region
+     - Units
+     - Place
+   * - south
+     - ``u_seg_input``, ``u_apb_slave``, ``u_cfg_bridge``, ``u_core_reset``,
+       ``u_apb_reset``
+     - against the south edge, beside the input pins
+   * - config
+     - ``u_cfg_sequencer``
+     - centred on the partitions' ``cfg_*`` pins
+   * - tracks
+     - ``u_match_collect``, ``u_track_builder``, ``u_track_ranker``
+     - centred on the partitions' ``mat_out`` and ``seed_out`` pins
+   * - north
+     - ``u_wheel_exchange``, ``u_track_output``
+     - against the north edge, beside the output pins
+
+Synthesis keeps the output registers of the two exchange groups apart, and
+each group's registers stand beside its own pins. The top routes signals on
+M2 to M7 and its clock on M4 to M7, and M8 and M9 carry power only.
 
 Sizes
 ~~~~~
 
-The plan sized the partition for 26,000 placed cells. The first synthesis
-gave about 33,000 at D = 1 (runs/ gives the counts), and the outline follows
-the netlist, with the SRAM column setting the height:
+The requirements estimated 26,000 cells for a partition and 13,000 for the
+spine. A partition holds about 33,000 at the smallest window depth, because
+each of the four matchers selects its six candidates from all 24 store slots
+(the matchers are 72% of the partition at D = 1). The spine holds about
+30,000, most of it the track builder. Its transitive merge (Design review,
+R5) and its cross-cycle merge (R2 and S2) came after the estimate, and they
+compare the references of every pair of candidates, and of every held and
+new group, in each station. The outline is sized from the netlist, and the
+SRAM column sets the partition's height.
 
-================================ ================ =========================================
-Item                             Value            Derivation
-================================ ================ =========================================
-SRAM area                        2,107 um2        2 x 8.36 x 42 + 2 x 16.72 x 42
-standard cells after placement   5,167 um2        33,270 cells with scan flops
-final cell area (estimate)       5,818 um2        scan flops plus 15% for tree, hold, repair
-core at 54%                      14,680 um2       (5,818 + 2,107) / 0.54
-partition height                 170.4 um         SRAM column 4 x 42 um, one M4 pitch, rows
-partition width                  89.4 um          core area over core height, plus the edge
-spine width                      40 um            south and north pin counts, vertical wiring
-channel between rows             5.0 um           north row on the M4 track grid
-die                              218.8 x 345.8 um two partition widths plus the spine;
-                                                  two heights plus the channel
-================================ ================ =========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Item
+     - Value
+     - Derivation
+   * - partition cells
+     - 32,930 at D = 1
+     - 52,681 at D = 2 and 73,546 at D = 3 (*Window depth from the first
+       synthesis*, 2533832)
+   * - spine cells
+     - about 30,000
+     - 27,955 placed with scan flops, before the tree, hold and repair
+       buffers (*Top-level placement*, 6e85850). The track builder drives
+       18,227 of the spine's nets (*Top: wire estimates against extraction*,
+       d0e79de).
+   * - SRAM area
+     - 2,107 um2
+     - 2 x 8.36 x 42 + 2 x 16.72 x 42
+   * - scan netlist
+     - 5,059 um2
+     - 4,599 um2 synthesized (6,302 flops) and 459 um2 for their scan twins
+       (*Partition placement, depth 1*, 2533832)
+   * - final cells and taps
+     - 5,664 um2
+     - 12.0% over the scan netlist, the growth measured on the routed
+       partition (5,605 um2 of cells and 59 um2 of taps, *Both levels from a
+       clean checkout: make signoff*, 12e061f)
+   * - core at 54%
+     - 14,391 um2
+     - (5,664 + 2,107) / 0.54
+   * - core height
+     - 168.210 um
+     - 623 rows of 0.270 um, the fewest that hold four 42 um SRAMs, their
+       three gaps and one M4 pitch
+   * - core width
+     - 85.590 um
+     - 14,391 um2 over the core height, rounded up to 1,585 sites of
+       0.054 um
+   * - partition die
+     - 87.750 x 170.370 um
+     - 1.080 um (20 sites, 4 rows) around the core, 14,950 um2
+   * - spine width
+     - 40 um
+     - 186 and 188 south pins at 0.096 um fill 17.9 and 18.0 um of the two
+       19.0 um halves beside the clock pin
+   * - channel between rows
+     - 5.022 um
+     - 5 um rounded up to whole M4 pitches, so the north row's pins lie on
+       the top's track grid
+   * - die
+     - 215.500 x 345.762 um
+     - two partition widths and the spine by two partition heights and the
+       channel, 74,512 um2
+
+The utilization on the final layout is then (5,664 + 2,107) / 14,397 um2 of
+core, 54.0%. Sign-off holds the partition's die to 14,950 um2 and the top's
+to 74,500 um2.
 
 Clocking
 --------
 
 The ``clk`` pin at the south centre feeds a trunk up the spine's centre to an
-H-tree whose four ends are the partition clock pins at equal wire length. The
-spine's registers hang on taps of the same tree, balanced to the partitions'
-latency, and the south input bank and the north exchange and output banks
-are fed from matched taps of one balanced level. SRAM clock pins are taken off
-the macro tree and joined to the register tree.
+H whose four ends are the partition clock pins at equal wire length. The
+spine's registers hang on taps at the ends of the same H, and the tree
+builder builds only the register trees below the taps. Delay buffers then
+bring every spine branch to the arrival of the partitions' registers. The
+tree is estimated on M5 and routes on M4 to M7.
 
-================================ ============= =============================================
-Budget                           Value         Derivation
-================================ ============= =============================================
-insertion delay, pin to any sink 600 ps max    specification target
-partition tree                   250 ps        about half the bound, M5 clock wires
-top trunk and H-tree             250 ps        the rest, leaving 100 ps of margin
-skew over every flop and SRAM    100 ps        specification target
-port registers to level's mean   35 ps         sign-off holds them to 5% of the period
-                                               (44.6 ps); 10 ps kept for extraction
-partition internal hold margin   10 ps         flat timing reads block hold 4 to 6 ps worse
-================================ ============= =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
 
-Hold on spine-to-partition paths is repaired at the top. The partition's
-timing views are written one corner per session from an SDC without a
-driving cell, whose delay would otherwise enter every arc and hide hold at
-the top.
+   * - Level
+     - Cells
+     - Place
+   * - trunk
+     - three BUFx16f about 57 um apart
+     - spine centre line, from 3 um above the ``clk`` pin
+   * - centre
+     - one BUFx16f
+     - midway between the two rows' partition clock pins (y = 172.860 um)
+   * - H ends
+     - per row, one BUFx12f for its two partition clock pins and one
+       BUFx12f tap for each spine region in that half
+     - spine centre at the height of the row's partition clock pins
+       (y = 85.164 and 260.556 um), 20 um from each pin
+   * - register trees
+     - BUFx8 and BUFx12 from the tree builder, under each tap, each clock
+       gate and ``pclk``
+     - inside each region
+   * - delay
+     - BUFx4 in series on a branch's root
+     - beside the branch's driver
+
+The partition clock pins are reached earlier than the spine's registers by
+the partition's own insertion, which the top reads from the partition's
+timing views. The largest spine region is brought to the partitions'
+registers and every other region to the largest, which sets the spine's
+mean, so that the port-register banks lie close to that mean. Where a region
+comes later than the partitions' registers, both rows' partition feeds are
+delayed first. ``pclk`` meets the same arrival, since the tester drives both
+clocks in phase in scan shift and the crossings are timed for hold there. Each clock gate's clock pin takes
+a buffer of its own, hung higher up its branch until the gated registers are
+no more than 12 ps late, and delay buffers then bring them to the mean.
+
+Inside the partition the tree builder builds one balanced tree from a BUFx12
+root with BUFx8 and BUFx12 branches, estimated on M5 and routed on M4 to M6.
+The SRAM clock pins are taken off the net first, since the builder would put
+them on a macro tree of their own clocked well before the flops. Each SRAM
+clock pin then gets a BUFx8 of its own 3 um east of the pin, fed two levels
+above its nearest leaf buffer. On a leaf net its 25 fF would slow every flop
+of that net, and one level above the leaves it came 20 ps late on the read
+path that limits setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Budget
+     - Value
+     - Derivation
+   * - insertion delay, pin to any sink
+     - 600 ps max
+     - specification target
+   * - partition tree
+     - 250 ps
+     - about half of the bound, on M5 clock wires
+   * - top trunk and H
+     - 250 ps
+     - the rest, leaving 100 ps of margin
+   * - skew over every flop and SRAM
+     - 100 ps
+     - specification target
+   * - port registers to their level's mean
+     - 35 ps
+     - sign-off holds them to 5% of the period (44.6 ps), and 10 ps are kept
+       for extraction
+   * - partition internal hold margin
+     - 10 ps
+     - flat timing reads block hold 4 to 6 ps worse, and the partition's ECO
+       repairs hold to 12 ps
+   * - top hold repair margin
+     - 15 ps, 5 ps on scan paths
+     - at the clock tree and global route, for routing and for the
+       partition views against flat timing. The top's ECO repairs to 10 ps.
+
+The registers on port paths form banks at the ends of the H. The south input
+bank and the north exchange and output banks hang on taps of the same level,
+not on different heights of the trunk. Hold on spine-to-partition paths is
+repaired at the top. The partition's timing views are written one corner per
+session from constraints without a driving cell, whose delay (about 25 ps)
+would otherwise enter every arc and hide hold at the top.
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every partition input is registered at the edge and every output comes from a
-register, so one set of budgets serves all four placements. The figures are
-in the partition's sign-off configuration with their derivation.
+register, so one set of budgets serves all four placements. Delays are
+counted from the mean clock arrival at the partition's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - Item
+     - Value
+     - Derivation
+   * - register to register across two placements
+     - 864 ps
+     - 891 ps period less 27 ps of setup uncertainty
+   * - inside each partition
+     - 304 ps
+     - clock to output and wire to the pin, or pin to the register
+   * - top wire between two partitions
+     - 256 ps
+     - longest from MB2 to MB3, diagonally across the spine
+   * - input and output delay, functional mode
+     - 560 ps
+     - 304 ps in the other partition plus 256 ps of wire
+   * - input and output delay, shift mode
+     - 4.5 ns
+     - the tester's budget at the 10 ns scan clock, as at the top
+   * - minimum delay
+     - 0 ps
+     - hold is checked from the registers' mean arrival
+   * - driver and load
+     - BUFx4_ASAP7_75t_R, 5 fF
+     - as at the top's ports
 
 Power
 -----
 
-The partition grid has M1 and M2 rails and M5 and M6 straps, joins the SRAMs'
-M4 supply pins from M5, and exposes its M6 straps as supply pins. The top has
-M7 straps over the partitions and an M8 and M9 mesh, fed only at the sites of
-a flip-chip bump array. Each rail's bumps lie on a square grid of 40 um pitch
-or finer, the two rails interleaved, and each bump feeds the straps under its
-16 um pad.
+The spine repeats the partition's rails and straps. The top adds M7 straps
+over the whole die and an M8 and M9 mesh, fed only at the sites of a
+flip-chip bump array.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 18 16 18
+
+   * - Layer
+     - Use
+     - Width, spacing (um)
+     - Pitch (um)
+     - Offset (um)
+   * - M1, M2
+     - rails along the rows, partition and spine
+     - 0.018
+     - rows
+     - rows
+   * - M5
+     - straps, partition and spine
+     - 0.120, 0.072
+     - 5.400
+     - 1.000 (partition), 0.300 (top)
+   * - M6
+     - straps, the partition's supply pins
+     - 0.288, 0.096
+     - 5.400
+     - 0.513
+   * - M7
+     - top straps over the whole die, joined to the partitions' M6
+     - 0.544, 0.480
+     - 10.800
+     - 2.000
+   * - M8, M9
+     - top mesh, M9 fed at the bumps
+     - 1.600, 2.400
+     - 8.000
+     - 2.000
+
+The SRAMs' M4 supply pins are joined from the M5 straps above them. The
+partition's first M5 pair sits 1 um into the core, so no pair straddles an
+SRAM's east edge (8.36 um and 16.72 um in). The M6 to M7 and M8 to M9 vias
+use cut pitches of 0.078 um and 0.114 um, since the default via arrays above
+M6 break the deck's cut spacing. M8 and M9 take their resistance from the
+extraction rules, which the platform's estimates leave out.
+
+Each rail's bumps stand on a square grid of 40 um pitch, and the other rail's
+grid is shifted by 20 um in both directions. The array is centred on the die
+with every 16 um pad inside it, and each bump feeds every M9 strap under its
+pad, at the pad's centre line.
 
 The drop bound of 3% per rail is split into 1.0% inside a partition and 2.0%
-at the top, since the drops of the two levels add. At about 3.4 W/mm2 (about
-200 mW on 0.058 mm2) and a 40 um pitch, the kit's measured point scales to
-about 1.8% at the top. The SRAMs are counted at 4 mW for a 256x64 and 2.5 mW
-for a 256x32, so sign-off reads a run-time copy of each SRAM Liberty without
-its internal power.
+at the top, since the drops of the two levels add. The partition's share is
+measured from its M6 supply pins and the top's from the bump sites. At the
+planned density of about 3.4 W/mm2 (200 mW on 0.058 mm2), the kit's measured
+point scales to about 1.8% at the top for a 40 um pitch, where bumps of one
+rail 57 um apart gave 3.2% (Design review, G1). The routed design draws
+119.6 mW at TT, about 1.6 W/mm2 (*Both levels from a clean checkout: make
+signoff*, 12e061f). The SRAMs are counted at 4 mW for a 256x64 and 2.5 mW for a
+256x32. Their Liberty files already carry about 3 mW of clock power at full
+rate, which sign-off would add to these figures, so sign-off reads a
+run-time copy of each SRAM Liberty without its internal power.
