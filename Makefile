@@ -246,7 +246,7 @@ pictures: | $(LIBERTY)
 	DATABASE=$(STATION)/6_final.odb BOXES=$(STATION)/picture.txt $(OPENROAD_RUN) scripts/layout_picture.tcl
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(STATION)/picture.txt runs/station_final.png 300
 	DATABASE=$(TSE_BUILD)/6_final.odb BOXES=$(TSE_BUILD)/picture.txt $(OPENROAD_RUN) scripts/layout_picture.tcl
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TSE_BUILD)/picture.txt runs/top_final.png 400
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TSE_BUILD)/picture.txt runs/top_final.png 400 --partition $(STATION)/picture.txt
 
 # testbench and reference model
 -include tb/bench.mk

@@ -219,3 +219,36 @@ without taps. The commit is the one whose files made the run.
      - 4,388 (spine)
      - 3fc67a6
      - top_eco.rst
+   * - station route at 14,950 um2
+     - tse_station
+     - detailed route, 0 violations; stopped before writing its database
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - 5,603
+     - ff2dde5
+     - make_signoff_closure.rst
+   * - top ECO, changed nets only (first attempt)
+     - tse
+     - ECO detailed route stopped, DRT-1231
+     - +2.3
+     - 0
+     - +3.3 (FF)
+     - 0
+     - --
+     - --
+     - 686cc1e
+     - top_eco_incremental.rst
+   * - top ECO, changed nets only
+     - tse
+     - ECO on the extracted top, 3,194 nets routed again
+     - +9.6
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 4,469 (spine)
+     - f5b6270
+     - top_eco_incremental.rst

@@ -4,30 +4,38 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set out [open $::env(BOXES) w]
 
-proc box_line {kind name box} {
+proc microns {values} {
   global micron
   set coords {}
-  foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+  foreach value $values {
     lappend coords [format %.3f [expr {double($value) / $micron}]]
   }
-  return "$kind $name [join $coords]"
+  return [join $coords]
 }
 
-puts $out [box_line die - [$block getDieArea]]
+proc box_line {kind name box} {
+  set coords [microns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  return "$kind $name $coords"
+}
 
-# cells by first level of hierarchy, macros and blocks apart
+puts $out [box_line die [$block getName] [$block getDieArea]]
+
+# cells by first level of hierarchy, fillers, macros and blocks apart
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set kind macro
-    set group [$master getName]
-  } elseif {[string match TAPCELL* [$master getName]]} {
+  set type [$master getType]
+  if {$type eq "CORE_WELLTAP"} {
     continue
-  } else {
-    set kind cell
-    set group [lindex [split [$inst getName] /.] 0]
   }
-  puts $out [box_line $kind $group [$inst getBBox]]
+  if {[$master isBlock]} {
+    set placement "[$inst getName] [$inst getOrient] [microns [$inst getOrigin]]"
+    puts $out "[box_line macro [$master getName] [$inst getBBox]] $placement"
+  } elseif {$type eq "CORE_SPACER"} {
+    puts $out [box_line filler - [$inst getBBox]]
+  } else {
+    set group [lindex [split [$inst getName] /.] 0]
+    puts $out [box_line cell $group [$inst getBBox]]
+  }
 }
 
 foreach term [$block getBTerms] {
