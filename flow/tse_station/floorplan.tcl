@@ -43,9 +43,11 @@ foreach inst [$block getInsts] {
 
 # Utilization is 54% on the final layout. Scan replaces every flop with its
 # SDFH twin. On the routed partition the tree, hold buffers, repair and taps
-# added 12.0% to the scan netlist (5,664 um2 of cells and taps from 5,059).
+# added 12.2% to the scan netlist (5,674 um2 of cells and taps from 5,059).
+# The core takes 12.4%, which with the margins below fills the 14,950 um2
+# outline.
 set target_utilization 0.54
-set repair_growth 0.120
+set repair_growth 0.124
 set scan_flop [$db findMaster SDFHx1_ASAP7_75t_$primary_tag]
 set plain_flop [$db findMaster DFFHQNx1_ASAP7_75t_$primary_tag]
 set scan_area [expr {$flops * ([master_area $scan_flop] - [master_area $plain_flop])}]
@@ -80,10 +82,11 @@ set column_height [expr {$column_height + ([llength $column] - 1) * $m4_pitch}]
 
 # outline
 # The core is as tall as the column plus one M4 pitch, which puts the SRAM
-# pins on tracks, and as wide as the utilization needs.
+# pins on tracks, and as wide as the utilization needs. Margins of 18 sites
+# east and west keep the die inside its 14,950 um2 outline.
 set row_height 0.270
 set site_width 0.054
-set margin_x [expr {20 * $site_width}]
+set margin_x [expr {18 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set rows [expr {int(ceil(($column_height + $m4_pitch) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
