@@ -3,7 +3,7 @@ Integration notes
 
 ``tse`` is one wheel's subsystem. The trigger processor carries five, one per
 wheel, joined in a line by their exchange ports. The block is a hard macro
-of 215.500 by 345.762 um with its pins on the south and north edges only,
+of 215.500 by 345.666 um with its pins on the south and north edges only,
 clocked by ``clk`` at 891 ps and configured over APB at 100 MHz. The
 specification gives the floorplan, the clock tree and the power grid with
 their derivations. This page gives what the chip needs to place, feed, time
@@ -132,9 +132,8 @@ directions, with 16 um pads. The array is centred on the die and every pad
 lies inside it. ``make bump-sources`` writes the feed points of every bump
 into ``signoff/tse.bumps.toml`` from the top's power grid, and
 ``make check-bump-sources`` stops ``make signoff`` when the committed file
-differs. The committed file holds 54 VDD and 40 VSS bumps (108 and 80 feed
-points) for the 218.848 um wide die of *Both levels from a clean checkout:
-make signoff* (12e061f), and it is generated again for the final die.
+differs. For the 215.500 x 345.666 um die it holds 45 VDD and 40 VSS bumps
+(90 and 80 feed points).
 
 The static drop bound of 3% per rail is shared out as 1.0% inside each
 partition and 2.0% at the top. Sign-off takes each bump site as an ideal

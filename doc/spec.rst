@@ -480,14 +480,14 @@ Instance    Station Origin (um)       Orientation
 =========== ======= ================= ===========
 ``u_mb1``   MB1     0.000, 0.000      R0
 ``u_mb2``   MB2     127.750, 0.000    MY
-``u_mb3``   MB3     0.000, 175.392    R0
-``u_mb4``   MB4     127.750, 175.392  MY
+``u_mb3``   MB3     0.000, 175.296    R0
+``u_mb4``   MB4     127.750, 175.296  MY
 =========== ======= ================= ===========
 
 The spine runs from x = 87.750 um to 127.750 um over the whole height, and
 only the spine has rows. Its core stops four rows (1.080 um) short of the
 south and north edges, since the power grid generator drops vias that reach
-the die's edge. The channel between the two rows is 5.022 um wide. A
+the die's edge. The channel between the two rows is 4.926 um wide. A
 partition abuts the spine, with no channel between them.
 
 Partition
@@ -668,40 +668,42 @@ SRAM column sets the partition's height.
      - 4,599 um2 synthesized (6,302 flops) and 459 um2 for their scan twins
        (*Partition placement, depth 1*, 2533832)
    * - final cells and taps
-     - 5,664 um2
-     - 12.0% over the scan netlist, the growth measured on the routed
-       partition (5,605 um2 of cells and 59 um2 of taps, *Both levels from a
-       clean checkout: make signoff*, 12e061f)
+     - 5,674 um2
+     - 12.2% over the scan netlist, measured on the routed partition at its
+       outline (5,615 um2 of cells and 59 um2 of taps, *Partition at its
+       14,950 um2 outline*, dfaf7e5); the floorplan takes 12.4%
    * - core at 54%
-     - 14,391 um2
-     - (5,664 + 2,107) / 0.54
+     - 14,431 um2
+     - (5,686 + 2,107) / 0.54, at 12.4%
    * - core height
      - 168.210 um
      - 623 rows of 0.270 um, the fewest that hold four 42 um SRAMs, their
        three gaps and one M4 pitch
    * - core width
-     - 85.590 um
-     - 14,391 um2 over the core height, rounded up to 1,585 sites of
+     - 85.806 um
+     - 14,431 um2 over the core height, rounded up to 1,589 sites of
        0.054 um
    * - partition die
      - 87.750 x 170.370 um
-     - 1.080 um (20 sites, 4 rows) around the core, 14,950 um2
+     - 0.972 um (18 sites) east and west and 1.080 um (4 rows) north and
+       south of the core, 14,950 um2
    * - spine width
      - 40 um
      - 186 and 188 south pins at 0.096 um fill 17.9 and 18.0 um of the two
        19.0 um halves beside the clock pin
    * - channel between rows
-     - 5.022 um
-     - 5 um rounded up to whole M4 pitches, so the north row's pins lie on
-       the top's track grid
+     - 4.926 um
+     - 4.9 um rounded up to whole M4 pitches, so the north row's pins lie on
+       the top's track grid and the die stays inside its outline
    * - die
-     - 215.500 x 345.762 um
+     - 215.500 x 345.666 um
      - two partition widths and the spine by two partition heights and the
-       channel, 74,512 um2
+       channel, 74,491 um2
 
-The utilization on the final layout is then (5,664 + 2,107) / 14,397 um2 of
-core, 54.0%. Sign-off holds the partition's die to 14,950 um2 and the top's
-to 74,500 um2.
+The utilization on the final layout is then (5,674 + 2,107) / 14,433 um2 of
+core, 53.9%. Sign-off holds the partition's die to 14,950 um2 and the top's
+to 74,500 um2. With the 20-site margins of the first sizing the same cells
+filled 54.04% of a 85.590 um core.
 
 Clocking
 --------
