@@ -2,15 +2,15 @@ name,figure,value
 tse_station,bench_cycles,14415
 tse_station,bench_latency_cycles,23
 tse_station,bench_segments_per_station_cycle,2
-tse_station,cell_area_um2,5605.35
-tse_station,core_area_um2,14678.7
-tse_station,die_area_um2,15235.2
+tse_station,cell_area_um2,5597.47
+tse_station,core_area_um2,14433.4
+tse_station,die_area_um2,14950
 tse_station,excepted_endpoints,0
 tse_station,exceptions,2
-tse_station,hold_slack_ns,0.011236
+tse_station,hold_slack_ns,0.009361
 tse_station,period_ns,0.891
-tse_station,power_mw,26.9685
-tse_station,setup_slack_ns,0.011448
+tse_station,power_mw,26.933
+tse_station,setup_slack_ns,0.011927
 tse_station,synth_cells,32926
 tse_station,timed_endpoints,26818
-tse_station,wire_length_um,284055
+tse_station,wire_length_um,285989
