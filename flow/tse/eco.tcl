@@ -13,31 +13,38 @@ set marker_nets [marker_nets $block $reports/eco_input_drc.rpt]
 # Scan shift times clk and pclk together with the test controls high,
 # which the functional constraints cannot show: test_mode takes rst_n and
 # presetn straight to the reset synchronizers' set and reset pins, and
-# crossings and scan inputs between the two clocks get hold checks. A
-# session of its own reads the shift mode's constraints and lists each
+# crossings and scan inputs between the two clocks get hold checks. Each
+# corner is timed in a session of its own with the shift mode's
+# constraints, at SS, TT and FF as at sign-off. The result lists each
 # endpoint under the margin with its worst slack in ps.
-proc shift_hold_misses {database spef margin} {
+proc shift_hold_misses {database spef margin port_margin} {
   global threads
-  set script [join [list \
-    "source flow/common/read_design.tcl" \
-    "source flow/tse/load.tcl" \
-    [list read_db $database] \
-    "read_top_corners" \
-    [list read_spef -corner slow $spef] \
-    [list read_spef -corner fast $spef] \
-    "set ::clock_tree_built 1" \
-    [list set ::env(SDC) [string map {.func. .shift.} $::env(SDC)]] \
-    "read_top_constraints" \
-    "set_propagated_clock \[all_clocks\]" \
-    "foreach path \[find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin\] {" \
-    "  puts \"miss \[get_full_name \[\$path pin\]\] \[expr {1e12 * \[\$path slack\]}\]\"" \
-    "}"] "\n"]
-  set output [exec [info nameofexecutable] -exit -no_init -threads $threads << $script 2>@ stderr]
   set misses {}
-  foreach line [split $output "\n"] {
-    if {[regexp {^miss (\S+) (\S+)$} $line -> pin slack]} {
-      if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
-        dict set misses $pin $slack
+  foreach {corner code} {slow SS typical TT fast FF} {
+    set view [string map [list _SS.lib _$code.lib] $::env(STATION_LIB)]
+    set script [join [list \
+      "source flow/common/read_design.tcl" \
+      "source flow/tse/load.tcl" \
+      [list read_db $database] \
+      "suppress_message STA 1212" \
+      "foreach lib \[concat \[cell_liberty $corner\] \[macro_liberty\]\] { read_liberty \$lib }" \
+      [list read_liberty $view] \
+      [list read_spef $spef] \
+      "set ::clock_tree_built 1" \
+      [list set ::env(SDC) [string map {.func. .shift.} $::env(SDC)]] \
+      "read_top_constraints" \
+      "set_propagated_clock \[all_clocks\]" \
+      "foreach path \[find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $port_margin\] {" \
+      "  puts \"miss \[get_full_name \[\$path pin\]\] \[expr {1e12 * \[\$path slack\]}\] \[\[\[\[\$path path\] start_path\] pin\] is_top_level_port\]\"" \
+      "}"] "\n"]
+    set output [exec [info nameofexecutable] -exit -no_init -threads $threads << $script 2>@ stderr]
+    foreach line [split $output "\n"] {
+      if {![regexp {^miss (\S+) (\S+) ([01])$} $line -> pin slack from_port]} {
+        continue
+      }
+      set limit [expr {$from_port ? $port_margin : $margin}]
+      if {$slack < $limit && (![dict exists $misses $pin] || $slack - $limit < [lindex [dict get $misses $pin] 0] - [lindex [dict get $misses $pin] 1])} {
+        dict set misses $pin [list $slack $limit]
       }
     }
   }
@@ -106,20 +113,26 @@ set snapshot [layout_snapshot $block]
 # Each shift-mode miss gets delay buffers in front of its pin, one for
 # every 10 ps that it lacks at its worst corner, about a buffer's delay at
 # the fast corner; the functional paths through these pins have hundreds of
-# ps to spare.
+# ps to spare. An input's budget counts from the register nearest the pclk
+# or clk registers' mean arrival, which sign-off picks on its own
+# extraction: on the top of the partition at its outline this stage read
+# presetn to u_apb_reset/hold1_n at +3.3 ps where sign-off read -7.3 ps at
+# FF. Paths from an input therefore keep 15 ps, and the others 5 ps.
 set shift_margin 5
-set shift_before [shift_hold_misses $::env(ROUTED) $stem.before.spef $shift_margin]
+set shift_port_margin 15
+set shift_before [shift_hold_misses $::env(ROUTED) $stem.before.spef $shift_margin $shift_port_margin]
 set shift_buffer BUFx2_ASAP7_75t_$primary_tag
 set shift_buffers 0
-dict for {pin slack} $shift_before {
-  set count [expr {int(ceil(($shift_margin - $slack) / 10.0))}]
+dict for {pin miss} $shift_before {
+  lassign $miss slack limit
+  set count [expr {int(ceil(($limit - $slack) / 10.0))}]
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell $shift_buffer -load_pins [sta::find_pin $pin] \
       -buffer_name eco_shift_$shift_buffers -net_name eco_shift_net_$shift_buffers
     incr shift_buffers
   }
 }
-puts "shift-mode hold: [dict size $shift_before] endpoints under $shift_margin ps, $shift_buffers delay buffers"
+puts "shift-mode hold: [dict size $shift_before] endpoints under $shift_margin ps, or $shift_port_margin ps from an input; $shift_buffers delay buffers"
 
 # Repair, slew and capacitance first, then setup, then hold. The nets that
 # repair changes are estimated from placement until they are routed, so
@@ -153,7 +166,7 @@ foreach corner $corners {
 set after [timing_summary $corners $setup_margin $hold_margin]
 set items_after [repair_items $reports/eco_after_items.rpt $setup_margin $hold_margin]
 report_paths $reports eco_after $corners
-set shift_after [shift_hold_misses $::env(DATABASE) $stem.spef $shift_margin]
+set shift_after [shift_hold_misses $::env(DATABASE) $stem.spef $shift_margin $shift_port_margin]
 lassign [added_area $block [dict get $changes added]] added_count added_area
 set returned {}
 foreach item $items_after {
@@ -182,13 +195,13 @@ puts $channel [format "cells added %d (%.2f um2), removed %d, legalized %d" $add
 dict for {master count} [dict get $changes added] {
   puts $channel "  $master $count"
 }
-puts $channel [format "shift-mode hold under %d ps: %d endpoints before, %d after; %d delay buffers" \
-  $shift_margin [dict size $shift_before] [dict size $shift_after] $shift_buffers]
-dict for {pin slack} $shift_before {
-  puts $channel [format "  %s %.1f ps before" $pin $slack]
+puts $channel [format "shift-mode hold under %d ps, or %d ps from an input: %d endpoints before, %d after; %d delay buffers" \
+  $shift_margin $shift_port_margin [dict size $shift_before] [dict size $shift_after] $shift_buffers]
+dict for {pin miss} $shift_before {
+  puts $channel [format "  %s %.1f ps before" $pin [lindex $miss 0]]
 }
-dict for {pin slack} $shift_after {
-  puts $channel [format "  %s %.1f ps after" $pin $slack]
+dict for {pin miss} $shift_after {
+  puts $channel [format "  %s %.1f ps after" $pin [lindex $miss 0]]
 }
 puts $channel [format "nets routed again %d of %d: %d at the input's markers, the rest of changed cells and their %d neighbours; cells freed after the router stopped %d" \
   [llength $rerouted] $signal_nets [dict size $marker_nets] [dict size $neighbours] [llength $freed]]
