@@ -8,7 +8,7 @@ plan added the cases S1 to S6. Every row of the first three tables held for
 the plan as it then stood, and its fix is in the specification. Findings that
 the review called lesser, or answered with a statement in the specification,
 are listed as minor (L1 to L10). The last table holds the cases found during
-closure (C1 to C9), each from a run record. The last column names the bench
+closure (C1 to C11), each from a run record. The last column names the bench
 run (``+test=NAME``) or the flow run that covers each row.
 
 Ordinary operation
@@ -280,8 +280,9 @@ Closure
      - The top's ECO routes again only the nets that it changed, with
        incremental global and detailed routing, as the partition's ECO does.
        Its report counts the nets routed again and any miss that returns.
-     - the top's ECO stage in the final ``make signoff``, recorded in *Top
-       ECO on the extracted routed top*
+     - *Top ECO routed only where it changed* (3,194 of 33,107 nets, no
+       repaired item returned) and *Top on the partition at its outline*
+       (3,186 nets, none returned)
    * - C2
      - After the top's ECO, 32 pins of the input bank stayed over the 320 ps
        slew limit at SS, worst 420 ps (*Top ECO on the extracted routed top*,
@@ -291,7 +292,8 @@ Closure
      - Repair at placement, at global route and in the ECO keeps 30% of the
        slew and capacitance limits in hand, on estimates scaled as
        extracted.
-     - sign-off electrical check of the top in the final ``make signoff``
+     - sign-off's electrical check of the top, 13 of 13 at every corner and
+       mode, in *Top on the partition at its outline*
    * - C3
      - One register a bit drove both exchange outputs, whose pins lie in
        the west and east halves of the north edge, 25 um apart, through one
@@ -315,7 +317,8 @@ Closure
        checkout, with the thread counts fixed in the Makefile (4, and 8 for
        detailed routing), and the routing count held in the stamps of the
        route and ECO stages.
-     - the final ``make signoff`` and its run record
+     - the closure rehearsal (*Top on the partition at its outline*) ran the
+       layouts by make; the closing clean ``make signoff`` is still to run
    * - C5
      - Sign-off's mutant draw left survivors: ``track_builder.sv:541``
        (``group_valid[i]`` stuck at 1), ``correction.sv:127`` (a bit of
@@ -350,8 +353,9 @@ Closure
        two bad inputs (two chains' inputs swapped in the bench, and two
        chains' flop lists swapped with the ports kept) and passes only when
        both fail on both chains.
-     - ``make scan-shift-final`` and ``make scan-shift-probe`` in
-       ``make signoff``
+     - ``make scan-shift-final`` (ten chains, 0 flops wrong) and
+       ``make scan-shift-probe`` (both bad inputs fail), *Scan shift: chain
+       membership and the probe*
    * - C6
      - The scan shift could not tell two chains of equal length swapped at
        their ports, and no run showed that it would see a swap.
@@ -372,8 +376,9 @@ Closure
        net snapshot, legalization of changed cells, rerouting of changed
        nets, filler and detailed routing are shared procedures of both
        levels.
-     - both levels' route and ECO stages running to their end in the final
-       ``make signoff``
+     - both levels' route and ECO stages ran to their end in the closure
+       rehearsal; ``duplicates --change`` since a71a335 finds one pair, the
+       hand-off copy rules
    * - C8
      - The top kept +11.7 ps of setup at SS after its ECO (*Top ECO on the
        extracted routed top*, 3fc67a6). A taller track-builder region was
@@ -383,8 +388,8 @@ Closure
      - If the final run leaves the top less than 15 ps of setup at SS, the
        track-builder region is made taller and the two regions are compared
        routed and extracted.
-     - the top's setup at SS in the final ``make signoff``, and a routed run
-       with the taller region where that is under 15 ps
+     - *Top: taller track-builder region, routed*: +9.9 ps against +2.3 ps
+       extracted, 12 router iterations against 9; not taken in this round
    * - C9
      - Found by reading the RTL, not run: if ``presetn`` falls during a table
        access and a new request arrives before that access ends, the
@@ -396,6 +401,25 @@ Closure
      - None in this release, since the specified clocks exclude it. The
        bench runs every ``presetn`` case at 10 ns.
      - the ``apb_reset`` and ``both_resets`` cases at the specified pclk
+   * - C10
+     - On the closure rehearsal sign-off read shift-mode hold from
+       ``presetn`` to ``u_apb_reset/hold1_n`` at -7.3 ps at FF and -0.2 ps
+       at TT, where the top's ECO had read +3.3 ps: an input's budget counts
+       from the register nearest the mean clock arrival, which sign-off
+       picks on its own extraction (*Top on the partition at its outline*).
+     - serious
+     - The ECO times shift hold at SS, TT and FF each in a session of its
+       own and keeps 15 ps on paths from an input.
+     - not yet run on the top
+   * - C11
+     - At its 14,950 um2 outline the routed partition filled 54.04% of its
+       core, over the 54% utilization target, since it ended with 10 um2
+       more of cells than the partition that set the outline (*Partition at
+       its 14,950 um2 outline*).
+     - medium
+     - The core is four sites wider inside the same die, with die margins
+       of 18 sites east and west.
+     - the partition of commit 957a545: 53.8%, ``SIGNOFF PASS``
 
 Limitations kept
 ----------------

@@ -229,7 +229,7 @@ without taps. The commit is the one whose files made the run.
      - 0
      - 5,603
      - ff2dde5
-     - make_signoff_closure.rst
+     - closure_partition.rst
    * - top ECO, changed nets only (first attempt)
      - tse
      - ECO detailed route stopped, DRT-1231
@@ -252,3 +252,47 @@ without taps. The commit is the one whose files made the run.
      - 4,469 (spine)
      - f5b6270
      - top_eco_incremental.rst
+   * - station at 14,950 um2, first sizing
+     - tse_station
+     - clean-clone make signoff step, whole sign-off: SIGNOFF PASS, 29 passed; 54.04% utilization
+     - +17.1
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 5,615
+     - dfaf7e5
+     - closure_partition.rst
+   * - station, second sizing
+     - tse_station
+     - working build by make, whole sign-off: SIGNOFF PASS, 28 passed, recorded; 53.8%
+     - +11.9
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 5,597
+     - 957a545
+     - closure_partition.rst
+   * - top, taller track-builder region
+     - tse
+     - detailed route and extraction, no ECO
+     - +9.9
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0
+     - 4,486 (spine)
+     - f5b6270
+     - top_region.rst
+   * - top on the partition at its outline
+     - tse
+     - ECO, final, whole sign-off: SIGNOFF FAIL, 28 passed, slack (shift hold -7.3 ps FF)
+     - +5.4
+     - 0
+     - -7.3 (FF, shift)
+     - 0
+     - 0
+     - 4,472 (spine)
+     - dfaf7e5 to 75edbd7
+     - closure_top.rst

@@ -14,3 +14,19 @@ tse_station,setup_slack_ns,0.011927
 tse_station,synth_cells,32926
 tse_station,timed_endpoints,26818
 tse_station,wire_length_um,285989
+tse,bench_cycles,14415
+tse,bench_latency_cycles,23
+tse,bench_segments_per_station_cycle,2
+tse,cell_area_um2,4472.31
+tse,core_area_um2,73997.6
+tse,die_area_um2,74491
+tse,excepted_endpoints,246
+tse,exceptions,10
+tse,hold_slack_ns,-0.00732
+tse,max_delays_ns,0.891
+tse,period_ns,0.891
+tse,power_mw,119.894
+tse,setup_slack_ns,0.005376
+tse,synth_cells,26589
+tse,timed_endpoints,23318
+tse,wire_length_um,471430

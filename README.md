@@ -9,70 +9,110 @@ neighbouring wheels over a 64-bit exchange in each direction. It is built in
 ASAP7 at 1.122 GHz (891 ps) as four instances of one hardened station
 partition, `tse_station` (`u_mb1` to `u_mb4`), and a flat spine at the top.
 
-![routed partition](runs/station_final.png)
+![routed subsystem](runs/top_final.png)
 
-The picture is the routed and signed-off partition (`runs/station_eco.rst`):
-the SRAM column on the west edge, the four matchers (blue, orange, green,
-red) near the spine-facing ports, the lane pipelines (purple, brown) beside
-the SRAMs, the candidate store (pink) between them, filler in light grey.
+The picture is the routed top with each partition's own layout drawn in its
+four placements (`runs/closure_top.rst`): the partitions in mirrored pairs either side of the
+40 um spine, their SRAM columns (dark grey) on the outer edges, their
+matchers in four shades of teal, lane pipelines in gold and candidate store
+in plum; in the spine the track builder (blue), the exchange (orange) at the
+north edge and the input bank (red) and APB (pink) at the south edge.
 
-**Status: not signed off.** `make signoff` from a clean checkout of commit
-12e061f built both levels to GDS and ran sign-off on each
-(`runs/make_signoff.rst`). The partition `tse_station` signs off
-(`SIGNOFF PASS`, 28 checks). The top `tse` was routed with no router
-violation and assembled with the partition's GDS; its run ended
-`SIGNOFF OPEN`, 27 checks passed, with setup 34.0 ps short at SS, hold,
-removal in shift and slew open. Two flow changes followed, each run in a
-working build on the same partition: the top's wire estimates scaled to
-its extraction (commit 857ddc5, `runs/top_estimates.rst`), which brought
-setup to +4.2 ps, and an ECO stage on the extracted top (commit 3fc67a6,
-`runs/top_eco.rst`). On that layout every setup, hold and removal check of
-sign-off passes at SS, TT and FF in both modes (setup +11.7 ps, hold
-+4.1 ps at FF), as does flat timing over both levels; 32 pins of the input
-bank stay over the slew limit, and the top's figures are not recorded
-(`signoff/pending`). `make signoff` has not been run on these two changes.
+**Status: not signed off.** No `make signoff` from a clean checkout has yet
+given `SIGNOFF PASS` at both levels with every own check passing. The
+closure rehearsal ran `make signoff` in a fresh clone of commit dfaf7e5
+(`runs/closure_partition.rst`, `runs/closure_top.rst`); later commits were
+pulled into it and its steps after the partition ran one by one, so it is
+not the closing run:
+
+- The partition `tse_station` at its 14,950 um2 outline: `SIGNOFF PASS`,
+  29 passed, the outline goal and the record among them (setup +17.1 ps at
+  SS, hold +11.6 ps at FF). It filled 54.04% of its core, over the 54% that
+  the project's utilization check holds, so the core was widened by four
+  sites inside the same die (commit 957a545). Built by make in a working
+  build, that partition fills 53.8%, passes sign-off (28 passed) with setup
+  +11.9 ps at SS and hold +9.4 ps at FF, and its figures are the recorded
+  ones in `runs/signoff.csv`.
+- The top `tse` on that partition: `SIGNOFF FAIL`, 28 passed, failed slack
+  alone. One shift-mode hold path, `presetn` to `u_apb_reset/hold1_n`, misses
+  by 7.3 ps at FF and 0.2 ps at TT; every functional setup and hold check
+  passes (setup +5.4 ps at SS, hold +9.0 ps at FF), as do electrical
+  (no slew miss), DRC, LVS, IR drop, mutants, levels and the 74,500 um2
+  outline goal. The top's ECO read that path at +3.3 ps; it now keeps 15 ps
+  on shift-mode paths from an input and times SS, TT and FF each in a
+  session of its own (commit 4d7067c), which has not been run on the top.
+  Its figures were recorded from this run, with the hold miss.
 
 RTL freeze is declared at commit c2d600a. From there an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test; none was made.
 
 ## Targets
 
-Figures are from the runs in `runs/` at the commit named. The slow corner is
-SS (0.63 V, 100 C) with maximum RC, the fast one FF with minimum RC, both
-with 5% derates and the specification's uncertainty.
+Figures are from the runs in `runs/`: "rehearsal" is the closure rehearsal
+of commit dfaf7e5 (`runs/closure_top.rst`), "partition 957a545" the
+partition of the second sizing (`runs/closure_partition.rst`). The slow
+corner is SS (0.63 V, 100 C) with maximum RC, the fast one FF with minimum
+RC, both with 5% derates and the specification's uncertainty.
 
-| Target | Bound | Measured | Run, commit |
+| Target | Bound | Measured | Run |
 |---|---|---|---|
-| Setup and hold closed in every mode, flat, extracted | no violation | partition alone: setup +11.4 ps (SS), hold +11.2 ps (FF), both modes. Flat over both levels after the top's ECO: func setup +11.4 ps (SS), func hold +4.1 ps (FF), shift hold +3.6 ps (FF); sign-off at the top the same, removal in shift +43.9 ps (SS). In `make_signoff` (before the scaled estimates and the ECO): func setup -34.0 ps (SS, 188 endpoints), func hold -6.7 ps (FF) | `make_signoff`, `top_eco` |
-| Clock insertion delay, pin to any flop or SRAM | 600 ps | 471.4 ps at SS, flat over 30,148 clk sinks | `make_signoff` (`make checks`) |
-| Skew over every flop and SRAM clock pin | 100 ps | 71.4 ps at SS, 45.1 ps at FF, flat | `make_signoff` (`make checks`) |
-| Hold buffers | under 10% of cell area | 4.6% of the whole (partition 4.9%, spine 2.7%) | `make_signoff` (`make checks`) |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | `make_signoff` (`make checks`) |
-| Static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.68% over its M6 pins; top 0.82% (VSS) fed at 80 VSS and 108 VDD bump points | `make_signoff` |
+| Setup and hold closed in every mode, flat, extracted | no violation | flat over both levels: func setup +5.4 ps (SS), func hold +9.0 ps (FF), shift hold -7.3 ps (FF, one endpoint, `presetn` to `u_apb_reset/hold1_n`); partition alone +11.9 ps and +9.4 ps | rehearsal (`make checks`); partition 957a545 |
+| Clock insertion delay, pin to any flop or SRAM | 600 ps | 443.9 ps at SS, flat over 30,212 clk sinks | rehearsal (`make checks`) |
+| Skew over every flop and SRAM clock pin | 100 ps | 50.7 ps at SS, 36.7 ps at FF, flat | rehearsal (`make checks`) |
+| Hold buffers | under 10% of cell area | 4.6% of the whole (partition 5.0%, spine 2.6%) | rehearsal (`make checks`) |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | rehearsal (`make checks`) |
+| Static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.39% over its M6 pins; top 0.72% at 90 VDD and 80 VSS bump feed points | partition 957a545; rehearsal |
 | Latency, segment to its track | 24 cycles | 23 cycles | sign-off bench at both levels |
 | Throughput | 2 segments per station cycle | 2.000 | sign-off bench at both levels |
-| SRAM power as specified (2.5 and 4.0 mW) | 13.0 mW a partition | 13.52 mW (13.0 mW as specified plus 0.52 mW of leakage) | `make_signoff` |
-| Port registers from their level's mean | 35 ps (sign-off 44.6 ps) | partition 10.7 ps, top 14.6 ps (SS) | `make_signoff` |
-| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 18 of 20, partition 29 of 30 and 16 of 20 | `make_signoff` (sign-off mutants at both levels) |
-| Coverage | 90% lines and branches | top 99.8% lines and 99.0% branches, partition 99.4% and 99.2% | `make_signoff` (sign-off coverage at both levels) |
-| Partition size | plan 26,000 cells | 32,926 cells at synthesis (D = 1), 5,605 um2 routed | `window_depth`, `make_signoff` |
-| Spine size | plan 13,000 cells | 30,120 cells routed, 4,364 um2 | `make_signoff` |
+| Partition outline (goal) | 14,950 um2 | 14,949.97 um2 (87.750 x 170.370 um) | partition 957a545 |
+| Top outline (goal) | 74,500 um2 | 74,491 um2 (215.500 x 345.666 um) | rehearsal |
+| Partition utilization | 54% | 53.8% (5,597 um2 of cells, 59 of taps, 2,107 of SRAM over 14,433 um2); 54.04% at the first sizing | partition 957a545; rehearsal |
+| Port registers from their level's mean | 35 ps (sign-off 44.6 ps) | partition 9.9 ps, top 15.8 ps (SS) | partition 957a545; rehearsal |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 18 of 20, partition 30 of 30 and 17 of 20 | rehearsal; `runs/mutants.rst` |
+| Coverage | 90% lines and branches | top 99.8% lines and 99.0% branches, partition 99.4% and 99.2% | rehearsal |
+| Partition size | plan 26,000 cells | 32,926 cells at synthesis (D = 1), 5,597 um2 routed | `window_depth`, partition 957a545 |
+| Spine size | plan 13,000 cells | 30,675 cells routed, 4,472 um2 | rehearsal |
 
-The figures marked `make_signoff` come from `make signoff` in a clean
-checkout of commit 12e061f; the partition's layout there is the one of
-commit cfe8500, rebuilt to the same figures. Power is 26.97 mW a partition
-and 119.6 mW for the whole at TT, with pclk at the specification's 10 ns.
+Power is 26.93 mW a partition (957a545) and 119.9 mW for the whole
+(rehearsal) at TT, with pclk at the specification's 10 ns.
 
-Areas at this round: the partition's die is 89.424 x 170.370 um
-(15,235 um2), its core 14,679 um2, holding 5,605 um2 of cells, 59 um2 of
-taps and 2,107 um2 of SRAM (52.9%). At 54% its core would be 14,391 um2,
-2.0% less, since the floorplan sized the core on 5,818 um2 of cells estimated
-before placement. The top's die is 218.848 x 345.762 um (75,670 um2), its core
-218.808 x 343.44 um, with 4,364 um2 of spine cells and 93 um2 of taps in a
-40 um spine (34.2% of its rows), the same in `make_signoff`. A 54% outline
-for the spine would make it 24 um wide, where the 40 um spine took thirteen
-router iterations to route, so the top's outline goal is not set from this
-round.
+## Open items
+
+Each miss of a sign-off run stands in `signoff/pending` with its figure.
+
+- The top misses shift-mode hold on `presetn` to `u_apb_reset/hold1_n` by
+  7.3 ps at FF and 0.2 ps at TT. The fix in the ECO stage (4d7067c) has not
+  been run on the top.
+- No clean `make signoff` has run the final flow: the second partition
+  sizing, the ECO's shift fix and the ECO stages together.
+- The top's figures in `runs/signoff.csv` come from the rehearsal, whose
+  top failed that hold path.
+- The partition's own hold margin is 9.4 ps at FF at the second sizing,
+  short of the 10 ps that it keeps against flat timing; flat hold at FF
+  was +9.0 ps on the rehearsal.
+- Setup at SS after the top's ECO is +5.4 ps. A taller track-builder region
+  gained 7.6 ps, routed and extracted, and is not taken in this round
+  (`runs/top_region.rst`).
+- Release 1.0 has not been made: it needs the closing `make signoff` and
+  `signoff run --release` at both levels.
+- The partition holds 33,000 cells against the plan's 26,000 at the
+  smallest window depth; each of the four matchers selects its candidates
+  from the whole store, where one shared window select would serve all four.
+- The spine holds 30,000 cells against the plan's 13,000, most of it the
+  track builder.
+- With a window depth of 1 only the current crossing takes part in matching.
+  A muon that crosses the 11/0 sector edge keeps only its sector-0 track, and
+  tracks of different crossings are not compared (doc/design_review.rst).
+- Five mutants cannot be observed (`runs/mutants.rst`): at the top
+  `rtl/track_builder.sv:541` and the control mutants `rtl/cfg_sequencer.sv:56`
+  and `rtl/table_access.sv:92`; in the partition `rtl/candidate_store.sv:35`
+  (slot 0) and `:36` (slot 11) and `rtl/table_access.sv:92`.
+- Reading the sequencer found a case that no run covers: a `presetn` during
+  a table access with a new request before the access ends would hang the
+  handshake at a pclk much faster than the specified 10 ns (design review,
+  C9).
+- Verilator's scan shift is two-state, so an unknown value in a chain is
+  not seen.
 
 ## Layout of the repository
 
@@ -83,10 +123,10 @@ round.
 | `model/` | the bit-exact reference model and its unit checks |
 | `tests/cases/` | bench vectors written by `tests/gen_cases.py` (generated; regenerate, don't edit) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | the Yosys and OpenROAD stage scripts, one per stage, driven by the Makefile |
+| `flow/` | the Yosys and OpenROAD stage scripts, one per stage, driven by the Makefile; `flow/common/routing.tcl` holds the procedures that both levels' route and ECO stages share |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's locked limits |
 | `designs/` | the design descriptions that sign-off reads |
-| `scripts/` | the project's own checks (floorplan, scan shift, flat timing, clock insertion, layout figures, bump feed points, estimate correlation) and the layout picture |
+| `scripts/` | the project's own checks (floorplan, scan shift, flat timing, clock insertion, partition budgets, layout figures, bump feed points, estimate correlation) and the layout pictures |
 | `doc/` | the specification (`spec.rst`), `interface.rst`, `design_review.rst`, `integration.rst` |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -110,61 +150,34 @@ unconnected supply), `signoff run --early` on both levels (the top on the
 placed partition's views, in a folder of its own) and the floorplan check,
 and ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds both levels from synthesis to GDS, the partition's
-ECO included, runs `signoff run` on `signoff/tse_station.toml` and then on
-`signoff/tse.toml`, and the project's own checks, and ends with the steps
-that failed. It took 198 minutes at commit 12e061f and is not part of CI. The own checks are:
+`make signoff` rebuilds both levels from synthesis to GDS, both ECO stages
+included, with 4 threads and 8 in detailed routing. It runs
+`signoff run signoff/tse_station.toml` beside the top's layout stages and
+`signoff run signoff/tse.toml` once both are done, then the project's own
+checks and `make handoff`, and ends with the steps that failed. It is not
+part of CI. The own checks are:
 
 | target | what it measures |
 |---|---|
 | `make checks` | flat setup and hold over both levels in each mode at SS and FF; flat clock insertion and skew over every flop and SRAM clock pin, and the hand-off table of insertion delay at every partition clock pin, SRAM clock pin and port register; partition utilization, hold-buffer share of cell area, SLVT share of cells, and clock-pin slew at each level, mode and corner (no SDC sets a clock-path slew limit, so that slew is measured and reported only) |
-| `make scan-shift-top` | a shift through all ten scan chains of the top in Verilator, with the partition netlist in each instance |
+| `make partition-budgets` | the worst path through each placement's ports at SS, split between the partitions and the top, against 304 ps inside a partition, 256 ps of top wire between two and 560 ps outside one |
+| `make scan-shift-final` | a shift through all ten scan chains of the routed top in Verilator, with the partition netlist in each instance: each chain's own pattern at its `scan_out`, and every flop of the chain report read in every cycle once the chain is full |
+| `make scan-shift-probe` | the same shift on the partition with two chains' inputs swapped, and with two chains' flop lists swapped; passes only when both fail on both chains |
 | `make four-state` | a four-state Icarus run from unknown registers and SRAMs, in which no control output may be unknown after reset |
 | `make check-bump-sources` | that `signoff/tse.bumps.toml` (generated by `make bump-sources`) matches the top's power grid |
 | `make estimate-correlation` | the top's global-route wire estimates against its extraction, by unit, unscaled and at the flow's scale (reported, not judged) |
+
+`make handoff` collects the hand-off views into `build/handoff/`: for the
+partition its LEF, Liberty at SS, TT and FF (each written in a session with
+that corner alone, from constraints without `set_driving_cell`), GDS,
+netlist, SPEF and the constraints of each mode, which are its port budgets;
+for the top its assembled GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
+(the kit has one set of extraction rules, so one SPEF serves every corner)
+and the constraints of each mode; and the insertion-delay and budget tables,
+with a manifest of every file and the commit.
 
 Other targets: `make bench` (the twelve bench runs in Verilator),
 `make model` (the model's unit checks), the stages `make place-station`,
 `cts-station`, `route-station`, `eco-station`, `final-station` and
 `place-top`, `cts-top`, `route-top`, `eco-top`, `final-top`, `handoff-top`, and
 `make pictures`.
-
-## Open items
-
-Each miss of a sign-off run stands in `signoff/pending` with its figure.
-
-- The top does not sign off. After its ECO (`runs/top_eco.rst`) 32 pins of
-  the input bank stay over the slew limit (worst 420 ps against 320 ps):
-  repair estimated the nets that it rerouted from placement, and they came
-  out over the limit again. The ECO stage stopped in its last report after
-  writing its database (a variable it never set, now set); that report has
-  not run since.
-- `make signoff` has not been run with the scaled estimates and the ECO
-  stage. Its run at 12e061f failed its `checks` step on flat timing, with
-  the top's own misses of that layout (`runs/make_signoff.rst`).
-- A taller track-builder region was tried only at global route, where the
-  estimates leave out the coupling that it would reduce; no routed
-  comparison was made.
-- The top's figures are not yet recorded in `runs/signoff.csv` (sign-off's
-  record check), since its layout does not sign off.
-- The partition's core is 2.0% larger than a 54% outline (52.9%).
-- The partition holds 33,000 cells against the plan's 26,000 at the
-  smallest window depth; each of the four matchers selects its candidates
-  from the whole store, where one shared window select would serve all four.
-- The spine holds 30,000 cells against the plan's 13,000, most of it the track
-  builder.
-- Synthesis merged the two sides' exchange output registers, so one register
-  drives pins in both halves of the north edge.
-- With a window depth of 1 only the current crossing takes part in matching.
-  A muon that crosses the 11/0 sector edge keeps only its sector-0 track, and
-  tracks of different crossings are not compared (doc/design_review.rst).
-- Surviving mutants in `make_signoff` (no better test written for them
-  yet): at the top, `rtl/track_builder.sv:541` (`group_valid[i]` stuck at 1,
-  a sector-0 record from an invalid group), and the control mutants
-  `rtl/cfg_sequencer.sv:56` (`state == IDLE` stuck at 1) and
-  `rtl/table_access.sv:92` (`command_copy` stuck at 1); in the partition,
-  `rtl/correction.sv:127` (a bit of the `ANG_MIN` constant inverted), and
-  the control mutants `rtl/candidate_store.sv:35` and `:36` (three draws of
-  the store's reset) and `rtl/table_access.sv:92`.
-- The scan shift cannot tell two chains of equal length swapped at both
-  their scan-in and scan-out.
