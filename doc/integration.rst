@@ -85,18 +85,18 @@ top (*Top clock tree, routing and final layout*, d0e79de).
    * - Figure, slow corner (SS)
      - Value
      - Run record, commit
-   * - largest insertion, pin to any flop or SRAM (30,148 sinks)
-     - 471.4 ps
-     - *Both levels from a clean checkout: make signoff*, 12e061f
+   * - largest insertion, pin to any flop or SRAM (30,212 sinks)
+     - 443.9 ps
+     - *Top on the partition at its outline*, dfaf7e5 to 75edbd7
    * - skew over every flop and SRAM clock pin
-     - 71.4 ps
-     - *Both levels from a clean checkout: make signoff*, 12e061f
+     - 50.7 ps
+     - *Top on the partition at its outline*, dfaf7e5 to 75edbd7
    * - port registers from the top's mean
-     - 17.0 ps
-     - *Top ECO on the extracted routed top*, 3fc67a6
+     - 15.8 ps
+     - *Top on the partition at its outline*, dfaf7e5 to 75edbd7
    * - largest clock-pin slew at the top, functional mode
-     - 112.3 ps
-     - *Both levels from a clean checkout: make signoff*, 12e061f
+     - 68.7 ps
+     - *Top on the partition at its outline*, dfaf7e5 to 75edbd7
 
 Insertion delay at the hand-off points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,24 +104,34 @@ Insertion delay at the hand-off points
 ``make checks`` writes the flat table of insertion delay at every partition
 clock pin, SRAM clock pin and port register, at SS and FF, into
 ``build/checks/insertion_delay.csv`` (columns group, pin, clock, corner and
-insertion in ps). The figures below summarize the latest table.
+insertion in ps), and ``make handoff`` copies it into the hand-off folder.
+The figures below summarize the table of the closure rehearsal (*Top on the
+partition at its outline*, dfaf7e5 to 75edbd7).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 30 30
+   :widths: 34 10 28 28
 
    * - Group
      - Pins
      - SS min, mean, max (ps)
-     - Run record, commit
+     - FF min, mean, max (ps)
    * - partition clock pins
      - 4
-     - 199.1, 203.8, 208.9
-     - *Both levels from a clean checkout: make signoff*, 12e061f
+     - 197.8, 200.4, 203.0
+     - 133.9, 135.3, 136.7
    * - SRAM clock pins
      - 16
-     - 410.3, 420.6, 430.8
-     - *Both levels from a clean checkout: make signoff*, 12e061f
+     - 411.8, 416.9, 422.1
+     - 260.6, 264.5, 268.6
+   * - port registers of the top
+     - 747
+     - 393.2, 410.3, 461.7
+     - 246.4, 252.7, 269.2
+   * - port registers of the partitions
+     - 3,204
+     - 418.2, 430.8, 443.8
+     - 264.2, 273.5, 282.8
 
 Power
 -----
@@ -147,18 +157,18 @@ these shares.
    * - Figure
      - Value
      - Run record, commit
-   * - static drop, partition over its M6 pins (VSS)
-     - 0.68%
-     - *Partition ECO and first passing sign-off*, cfe8500
+   * - static drop, partition over its M6 pins
+     - 0.39%
+     - *Partition at its 14,950 um2 outline*, 957a545
    * - static drop, top from the bump sites
-     - 0.79%
-     - *Top ECO on the extracted routed top*, 3fc67a6
+     - 0.72%
+     - *Top on the partition at its outline*, dfaf7e5 to 75edbd7
    * - power at TT, workload activity
-     - 119.7 mW
-     - *Top ECO on the extracted routed top*, 3fc67a6
+     - 119.9 mW
+     - *Top on the partition at its outline*, dfaf7e5 to 75edbd7
    * - power of one partition at TT, SRAMs 13.52 mW of it
-     - 26.97 mW
-     - *Partition ECO and first passing sign-off*, cfe8500
+     - 26.93 mW
+     - *Partition at its 14,950 um2 outline*, 957a545
 
 The partition as a hard macro
 -----------------------------
@@ -205,9 +215,12 @@ sign-off*, cfe8500). The top's tree reaches the partition clock pins earlier
 than its own registers by the views' insertion.
 
 The partition keeps 10 ps of hold margin inside, since flat timing reads its
-hold 4 to 6 ps worse than its views do. Its sign-off run gave +11.2 ps of
-hold at FF and +11.4 ps of setup at SS (*Both levels from a clean checkout:
-make signoff*, 12e061f). Hold on paths between the spine and a partition is
+hold 4 to 6 ps worse than its views do. At its outline the partition's
+sign-off run gave +11.6 ps of hold at FF and +17.1 ps of setup at SS at the
+first sizing (dfaf7e5), and +9.4 ps and +11.9 ps at the second (957a545),
+whose hold is 0.6 ps short of that margin (*Partition at its 14,950 um2
+outline*). Flat hold at FF over both levels was +9.0 ps on the closure
+rehearsal. Hold on paths between the spine and a partition is
 repaired at the top, and flat timing over both levels checks what the views
 cannot show.
 
@@ -216,29 +229,107 @@ Partition budgets
 
 ``make partition-budgets`` writes this table into
 ``build/checks/partition_budgets.csv`` from flat timing over both levels at
-SS. For each placement and port group it takes the worst setup path through
-the group's ports and splits it into the share inside the source partition,
-the top's share and the share inside the destination partition, each against
-its budget. The final run's figures complete the table.
+SS, and ``make handoff`` copies it. For each placement and port group it
+takes the worst setup path through the group's ports and splits it into the
+share inside the source partition, the top's share and the share inside the
+destination partition, each against its budget: 560 ps outside a partition
+and 304 ps inside it, or 304 + 256 + 304 ps between two partitions. The
+figures are from the closure rehearsal (*Top on the partition at its
+outline*, dfaf7e5 to 75edbd7), where every row passes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 12 28 36 12 12
 
-   * - Port group of each placement
-     - Budgets, source + top + destination (ps)
-   * - inputs from the spine (segments, frame, reset, configuration)
-     - 560 + 304
-   * - outputs to the spine (records, acknowledge, read data)
-     - 304 + 560
-   * - extrapolations from the inner neighbour
-     - 304 + 256 + 304
-   * - extrapolations from the outer neighbour
-     - 304 + 256 + 304
+   * - Placement
+     - Port group
+     - Source + top + destination (ps)
+     - Available (ps)
+     - Slack (ps)
+   * - ``u_mb1``
+     - inputs from the spine
+     - 331.6 + 188.1
+     - 825.0
+     - 305.2
+   * - ``u_mb1``
+     - outputs to the spine
+     - 133.6 + 282.3
+     - 740.5
+     - 324.8
+   * - ``u_mb1``
+     - from the inner neighbour
+     - tied low at the top, no path
+     - --
+     - --
+   * - ``u_mb1``
+     - from the outer neighbour
+     - 234.7 + 4.5 + 158.7
+     - 819.9
+     - 421.6
+   * - ``u_mb2``
+     - inputs from the spine
+     - 332.2 + 188.2
+     - 825.0
+     - 304.3
+   * - ``u_mb2``
+     - outputs to the spine
+     - 133.3 + 318.7
+     - 740.8
+     - 289.1
+   * - ``u_mb2``
+     - from the inner neighbour
+     - 221.3 + 6.0 + 183.1
+     - 838.1
+     - 427.7
+   * - ``u_mb2``
+     - from the outer neighbour
+     - 263.8 + 194.7 + 256.8
+     - 803.3
+     - 88.3
+   * - ``u_mb3``
+     - inputs from the spine
+     - 272.8 + 221.3
+     - 851.8
+     - 357.8
+   * - ``u_mb3``
+     - outputs to the spine
+     - 156.0 + 347.3
+     - 731.9
+     - 228.1
+   * - ``u_mb3``
+     - from the inner neighbour
+     - 236.0 + 160.7 + 241.8
+     - 821.5
+     - 183.3
+   * - ``u_mb3``
+     - from the outer neighbour
+     - 235.2 + 8.8 + 173.0
+     - 820.5
+     - 403.2
+   * - ``u_mb4``
+     - inputs from the spine
+     - 276.4 + 216.1
+     - 852.5
+     - 359.7
+   * - ``u_mb4``
+     - outputs to the spine
+     - 160.3 + 267.0
+     - 732.2
+     - 304.4
+   * - ``u_mb4``
+     - from the inner neighbour
+     - 227.9 + 8.6 + 189.1
+     - 838.5
+     - 412.6
+   * - ``u_mb4``
+     - from the outer neighbour
+     - tied low at the top, no path
+     - --
+     - --
 
-MB1's ``ext_from_inner`` and MB4's ``ext_from_outer`` are tied low at the
-top and carry no path. The test ports are left out, since they carry data
-only in shift.
+The tightest link is MB3 to MB2 between the rows (88.3 ps of slack), whose
+top share is one long wire across the channel. The test ports are left
+out, since they carry data only in shift.
 
 Timing at the top's ports
 -------------------------
@@ -403,15 +494,13 @@ The chains are stitched by placement, in serpentine order within one clock
 domain. Chain 8 gains 64 flops over the count above, the copies that
 synthesis now keeps for the west exchange group.
 ``make scan-shift-final`` shifts a stream of its own through each chain of
-the routed top in Verilator, with the partition's netlist in each instance.
-Each stream opens with its chain's number, so a chain fed from another
-chain's input is seen, and ``make scan-shift-probe`` swaps the inputs of two
-chains of the placed partition in the bench and must see both fail. Two
-chains of equal length swapped at both their input and their output still
-pass, since each port pair then has a chain of the right length. All ten
-chains passed with no wrong bit (*Both levels from a clean checkout: make
-signoff*, 12e061f), with the earlier shift, whose streams were drawn in turn
-from one random generator.
+the routed top in Verilator, with the partition's netlist in each instance,
+and reads every flop of the chain report in each cycle once the chain is
+full, so a chain fed from another chain's input, swapped at both ends or
+out of its listed order fails. ``make scan-shift-probe`` runs both kinds of
+bad input on the placed partition and must see both fail. All ten chains
+passed with no wrong bit and no wrong flop on the closure rehearsal
+(*Top on the partition at its outline*, dfaf7e5 to 75edbd7).
 
 Hand-off views
 --------------
@@ -445,20 +534,18 @@ The top's layout does not sign off yet, so its views are preliminary.
 Not checked
 -----------
 
-* ``make signoff`` has not run since commit 12e061f. The scaled wire
-  estimates, the top's ECO stage, the partition outline sized from the
-  measured growth, the ECO's rerouting of changed nets only, the separate
-  exchange registers, the slew margins of repair and the stream of each
-  chain in scan shift have not been built from a clean checkout.
-* ``make partition-budgets``, ``make scan-shift-probe`` and ``make handoff``
-  have not run on a final layout.
-* The top's figures after 12e061f come from working builds run by hand
-  (*Top: wire estimates against extraction*, 857ddc5, and *Top ECO on the
-  extracted routed top*, 3fc67a6). In the latter 32 pins of the input bank
-  stayed over the 320 ps slew limit, worst 420 ps at SS, and the top's
-  figures are not recorded.
-* The partition figures on this page come from the 89.424 um wide outline
-  (52.9% utilization). The 87.750 um outline has not been built.
+* No clean ``make signoff`` has run the final flow. The closure rehearsal
+  (*Top on the partition at its outline*) started as one in a clone of
+  dfaf7e5, took in later routing commits, and ran its steps after the
+  partition one by one; its top failed shift-mode hold on ``presetn`` to
+  ``u_apb_reset/hold1_n`` (-7.3 ps at FF), and the ECO change for it
+  (4d7067c) has not been run on the top.
+* The partition of the second sizing (957a545), which the next run builds,
+  was built by make in a working build and signed off there; the top has
+  not been built on it.
+* ``make scan-shift-probe`` has not run on the final layouts; it ran on
+  copies of the layouts of 12e061f (*Scan shift: chain membership and the
+  probe*).
 * DRC ran on a sample of windows, 36 of 162 in the partition
   (*Partition ECO and first passing sign-off*, cfe8500) and 154 of 770 at
   the top (*Both levels from a clean checkout: make signoff*, 12e061f).
@@ -471,8 +558,7 @@ Not checked
 * Only scan shift was simulated. No capture or test patterns were generated.
 * The neighbour wheels are a model in the testbench. The wheel-to-wheel
   link is timed only through the 580 ps budgets.
-* A taller track-builder region was compared only at global route, on
-  estimates without coupling (*Top: wire estimates against extraction*,
-  12e061f).
+* A taller track-builder region was routed and extracted but had no ECO,
+  final stage or sign-off run (*Top: taller track-builder region, routed*).
 * The kit's technology LEF has no antenna rules, so the antenna check finds
   nothing by construction.
