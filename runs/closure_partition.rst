@@ -69,6 +69,30 @@ Second sizing (commit 957a545)
 The die stays 87.750 x 170.370 um, and its east and west margins shrink
 from 20 to 18 sites, so the core is four sites wider (85.806 um). The
 floorplan now takes 12.4% of growth, which with those margins fills the
-outline; the measured growth was 12.2% (5,674 um2 of cells and taps). On the
-cells of the second run that core gives 53.9%. The pins stay on the die's
+outline; the measured growth was 12.2% (5,674 um2 of cells and taps). The pins stay on the die's
 east edge, and the die, its pins and the top's floorplan are unchanged.
+
+The second sizing was built by make in the working build (``make
+final-station``, 96 minutes) and signed off there, with its figures
+recorded (``signoff run --record``):
+
+=================================== ======================== ========================
+Figure                              first sizing (dfaf7e5)   second sizing (957a545)
+=================================== ======================== ========================
+core                                85.590 x 168.210 um      85.806 x 168.210 um
+router iterations                   8                        11 (28,102 to 0)
+extracted setup SS / hold FF        +17.0 / +6.1 ps          +13.4 / +4.1 ps
+ECO                                 36 buffers, 72 nets      29 buffers, 58 nets
+final setup SS / hold FF            +17.1 / +11.6 ps         +11.9 / +9.4 ps
+cells                               5,615 um2                5,597 um2
+utilization                         54.04%                   53.79%
+IR drop                             0.39%                    0.39%
+power at TT                         26.97 mW                 26.93 mW
+sign-off                            SIGNOFF PASS, 29 passed  SIGNOFF PASS, 28 passed,
+                                                             figures recorded
+=================================== ======================== ========================
+
+The ECO of the second sizing left one endpoint at +9.4 ps of hold at FF,
+0.6 ps short of the 10 ps that the partition keeps for flat timing; its
+report says so (``the ECO left hold 9.4 ps at the fast corner``). The top
+has not been built on this partition yet.

@@ -12,8 +12,8 @@ partition, `tse_station` (`u_mb1` to `u_mb4`), and a flat spine at the top.
 ![routed subsystem](runs/top_final.png)
 
 The picture is the routed top with each partition's own layout drawn in its
-four placements (`runs/closure_top.rst`): the partitions in mirrored pairs either side of the
-40 um spine, their SRAM columns (dark grey) on the outer edges, their
+four placements (`runs/closure_top.rst`): the partitions in mirrored
+pairs either side of the 40 um spine, their SRAM columns (dark grey) on the outer edges, their
 matchers in four shades of teal, lane pipelines in gold and candidate store
 in plum; in the spine the track builder (blue), the exchange (orange) at the
 north edge and the input bank (red) and APB (pink) at the south edge.
@@ -33,7 +33,7 @@ not the closing run:
   build, that partition fills 53.8%, passes sign-off (28 passed) with setup
   +11.9 ps at SS and hold +9.4 ps at FF, and its figures are the recorded
   ones in `runs/signoff.csv`.
-- The top `tse` on that partition: `SIGNOFF FAIL`, 28 passed, failed slack
+- The top `tse`, on the rehearsal's partition of the first sizing: `SIGNOFF FAIL`, 28 passed, failed slack
   alone. One shift-mode hold path, `presetn` to `u_apb_reset/hold1_n`, misses
   by 7.3 ps at FF and 0.2 ps at TT; every functional setup and hold check
   passes (setup +5.4 ps at SS, hold +9.0 ps at FF), as do electrical
