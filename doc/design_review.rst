@@ -356,16 +356,6 @@ Closure
      - ``make scan-shift-final`` (ten chains, 0 flops wrong) and
        ``make scan-shift-probe`` (both bad inputs fail), *Scan shift: chain
        membership and the probe*
-   * - C6
-     - The scan shift could not tell two chains of equal length swapped at
-       their ports, and no run showed that it would see a swap.
-     - medium
-     - Each chain shifts a stream of its own, opening with its chain
-       number, and a probe run swaps two chains' inputs in the bench and
-       must fail on both. A swap at both the input and the output leaves each
-       port pair a chain of the right length, which no shift can see.
-     - ``make scan-shift-final`` and ``make scan-shift-probe`` in the final
-       run
    * - C7
      - The two ECO stages and the two route stages each carried their own
        copy of the same procedures, and the copies had drifted apart. The

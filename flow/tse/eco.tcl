@@ -153,7 +153,14 @@ set changes [layout_changes $block $snapshot]
 # kept, a pin of such a cell can be left without access (DRT-1231).
 set neighbours [neighbour_cells $block [dict keys [dict get $changes changed]] 0.5]
 set rerouted [destroy_changed_wires $block $snapshot $changes $marker_nets $neighbours]
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# In a session of its own the incremental global route holds only the nets
+# that this stage routes again: the existing wires are no demand to it. On
+# the partition it rerouted 56 nets with 552 of 1,568,712 track resources in
+# use and still reported one track of overflow on M2 (GRT-0096), which
+# stopped the stage (GRT-0116).
+# So congestion does not stop it: the table goes to the log, and detailed
+# routing, whose violations the stage reports and sign-off judges, decides.
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/congestion_eco.rpt
 place_fillers $reports/eco_fill_check.rpt
 lassign [route_in_session $block $stem $::env(DATABASE) $reports/eco_drc.rpt $reports/eco_antenna.rpt] \
   violations antennas freed

@@ -96,7 +96,14 @@ set changes [layout_changes $block $snapshot]
 
 # only changed nets and the nets at the input's markers are routed again
 set rerouted [destroy_changed_wires $block $snapshot $changes $marker_nets]
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# In a session of its own the incremental global route holds only the nets
+# that this stage routes again: the existing wires are no demand to it. On
+# the partition it rerouted 56 nets with 552 of 1,568,712 track resources in
+# use and still reported one track of overflow on M2 (GRT-0096), which
+# stopped the stage (GRT-0116).
+# So congestion does not stop it: the table goes to the log, and detailed
+# routing, whose violations the stage reports and sign-off judges, decides.
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/congestion_eco.rpt
 place_fillers $reports/eco_fill_check.rpt
 lassign [route_detailed $reports/eco_drc.rpt $reports/eco_antenna.rpt] violations antennas
 
