@@ -1,14 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the
-requirements, the plan and the locked limits, each hunting one kind of
-failure, and by a fourth reading with no set focus. A second reading of the
+The plan was reviewed before design work in three readings that each had
+only the requirements, the plan and the locked limits and hunted one kind
+of failure, and in a fourth reading with no set focus. A second reading of the
 plan added the cases S1 to S6. Every row of the first three tables held for
 the plan as it then stood, and its fix is in the specification. Findings that
 the review called lesser, or answered with a statement in the specification,
 are listed as minor (L1 to L10). The last table holds the cases found during
-closure (C1 to C11), each from a run record. The last column names the bench
+closure (C1 to C12), each from a run record. The last column names the bench
 run (``+test=NAME``) or the flow run that covers each row.
 
 Ordinary operation
@@ -409,7 +409,21 @@ Closure
      - medium
      - The core is four sites wider inside the same die, with die margins
        of 18 sites east and west.
-     - the partition of commit 957a545: 53.8%, ``SIGNOFF PASS``
+     - the partition of commit 957a545: 53.8%, ``SIGNOFF PASS``; in the
+       closing run (*Closing make signoff*, f2b6319) 53.8% and
+       ``SIGNOFF PASS``
+   * - C12
+     - The first clean ``make signoff`` of the closing flow (12eb295)
+       stopped in the partition's ECO: its incremental global route, which
+       in a session of its own holds only the nets that the ECO routes
+       again (56 nets, 552 of 1,568,712 resources), reported one track of
+       overflow on M2 and failed (GRT-0116) (*Closing make signoff*).
+     - serious
+     - Both ECO stages let the incremental global route go on with
+       congestion and print its table; detailed routing, whose violations
+       the stage reports, and sign-off's DRC judge the result.
+     - the partition's ECO in *Closing make signoff* (f2b6319): 0 router
+       violations, 0 antenna violations, sign-off DRC 3 of 3
 
 Limitations kept
 ----------------

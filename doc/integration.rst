@@ -159,7 +159,7 @@ these shares.
      - Run record, commit
    * - static drop, partition over its M6 pins
      - 0.39%
-     - *Partition at its 14,950 um2 outline*, 957a545
+     - *Closing make signoff*, f2b6319
    * - static drop, top from the bump sites
      - 0.72%
      - *Top on the partition at its outline*, dfaf7e5 to 75edbd7
@@ -168,7 +168,7 @@ these shares.
      - *Top on the partition at its outline*, dfaf7e5 to 75edbd7
    * - power of one partition at TT, SRAMs 13.52 mW of it
      - 26.93 mW
-     - *Partition at its 14,950 um2 outline*, 957a545
+     - *Closing make signoff*, f2b6319
 
 The partition as a hard macro
 -----------------------------
@@ -217,9 +217,11 @@ than its own registers by the views' insertion.
 The partition keeps 10 ps of hold margin inside, since flat timing reads its
 hold 4 to 6 ps worse than its views do. At its outline the partition's
 sign-off run gave +11.6 ps of hold at FF and +17.1 ps of setup at SS at the
-first sizing (dfaf7e5), and +9.4 ps and +11.9 ps at the second (957a545),
-whose hold is 0.6 ps short of that margin (*Partition at its 14,950 um2
-outline*). Flat hold at FF over both levels was +9.0 ps on the closure
+first sizing (dfaf7e5), and +9.4 ps and +11.9 ps at the second (957a545)
+in a working build, 0.6 ps short of that margin (*Partition at its 14,950
+um2 outline*). The closing ``make signoff`` built the second sizing again
+and gave +10.6 ps of hold at FF and +14.1 ps of setup at SS (*Closing make
+signoff*, f2b6319). Flat hold at FF over both levels was +9.0 ps on the closure
 rehearsal. Hold on paths between the spine and a partition is
 repaired at the top, and flat timing over both levels checks what the views
 cannot show.
