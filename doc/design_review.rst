@@ -317,8 +317,10 @@ Closure
        checkout, with the thread counts fixed in the Makefile (4, and 8 for
        detailed routing), and the routing count held in the stamps of the
        route and ECO stages.
-     - the closure rehearsal (*Top on the partition at its outline*) ran the
-       layouts by make; the closing clean ``make signoff`` is still to run
+     - *Closing make signoff* (f2b6319): every stage of both levels by
+       make, both ECO stages included, ``SIGNOFF PASS`` at both levels.
+       The partition's stages up to routing were those of the same clone's
+       first run of 12eb295, whose scripts f2b6319 keeps
    * - C5
      - Sign-off's mutant draw left survivors: ``track_builder.sv:541``
        (``group_valid[i]`` stuck at 1), ``correction.sv:127`` (a bit of
@@ -342,7 +344,11 @@ Closure
        prediction is read only by sectors that do not compare it
        (``candidate_store.sv:35`` and ``:36``).
      - ``signoff run --only bench,mutants`` at both levels: the partition
-       catches 30 of 30 (was 29), the top 29 of 30 with 8 proved equivalent
+       catches 30 of 30 (was 29), the top 29 of 30 with 8 proved equivalent.
+       Open: make's sign-off run of the top in *Closing make signoff*
+       (f2b6319) drew a further control survivor,
+       ``track_builder.sv:265`` (``u_core_reset.hold2_n`` stuck at 1),
+       which has no test yet
    * - C6
      - The scan shift could not tell two chains of equal length swapped at
        both ends, and no run showed that it would see a swap.
@@ -400,7 +406,8 @@ Closure
      - serious
      - The ECO times shift hold at SS, TT and FF each in a session of its
        own and keeps 15 ps on paths from an input.
-     - not yet run on the top
+     - *Closing make signoff* (f2b6319): sign-off reads the path at
+       +2.7 ps at FF and +12.7 ps at TT, where the ECO read +13.1 ps
    * - C11
      - At its 14,950 um2 outline the routed partition filled 54.04% of its
        core, over the 54% utilization target, since it ended with 10 um2

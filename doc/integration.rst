@@ -86,17 +86,17 @@ top (*Top clock tree, routing and final layout*, d0e79de).
      - Value
      - Run record, commit
    * - largest insertion, pin to any flop or SRAM (30,212 sinks)
-     - 443.9 ps
-     - *Top on the partition at its outline*, dfaf7e5 to 75edbd7
+     - 440.0 ps
+     - *Closing make signoff*, f2b6319
    * - skew over every flop and SRAM clock pin
-     - 50.7 ps
-     - *Top on the partition at its outline*, dfaf7e5 to 75edbd7
+     - 52.6 ps
+     - *Closing make signoff*, f2b6319
    * - port registers from the top's mean
-     - 15.8 ps
-     - *Top on the partition at its outline*, dfaf7e5 to 75edbd7
+     - 15.9 ps
+     - *Closing make signoff*, f2b6319
    * - largest clock-pin slew at the top, functional mode
-     - 68.7 ps
-     - *Top on the partition at its outline*, dfaf7e5 to 75edbd7
+     - 90.0 ps
+     - *Closing make signoff*, f2b6319
 
 Insertion delay at the hand-off points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,8 +105,8 @@ Insertion delay at the hand-off points
 clock pin, SRAM clock pin and port register, at SS and FF, into
 ``build/checks/insertion_delay.csv`` (columns group, pin, clock, corner and
 insertion in ps), and ``make handoff`` copies it into the hand-off folder.
-The figures below summarize the table of the closure rehearsal (*Top on the
-partition at its outline*, dfaf7e5 to 75edbd7).
+The figures below summarize the table of the closing run (*Closing make
+signoff*, f2b6319).
 
 .. list-table::
    :header-rows: 1
@@ -118,20 +118,20 @@ partition at its outline*, dfaf7e5 to 75edbd7).
      - FF min, mean, max (ps)
    * - partition clock pins
      - 4
-     - 197.8, 200.4, 203.0
-     - 133.9, 135.3, 136.7
+     - 199.6, 205.7, 211.7
+     - 135.5, 140.1, 144.6
    * - SRAM clock pins
      - 16
-     - 411.8, 416.9, 422.1
-     - 260.6, 264.5, 268.6
+     - 387.4, 398.1, 411.0
+     - 246.5, 255.0, 266.5
    * - port registers of the top
      - 747
-     - 393.2, 410.3, 461.7
-     - 246.4, 252.7, 269.2
+     - 397.8, 412.4, 462.0
+     - 248.2, 254.6, 269.4
    * - port registers of the partitions
      - 3,204
-     - 418.2, 430.8, 443.8
-     - 264.2, 273.5, 282.8
+     - 396.9, 412.3, 425.7
+     - 252.5, 263.8, 275.8
 
 Power
 -----
@@ -162,10 +162,10 @@ these shares.
      - *Closing make signoff*, f2b6319
    * - static drop, top from the bump sites
      - 0.72%
-     - *Top on the partition at its outline*, dfaf7e5 to 75edbd7
+     - *Closing make signoff*, f2b6319
    * - power at TT, workload activity
-     - 119.9 mW
-     - *Top on the partition at its outline*, dfaf7e5 to 75edbd7
+     - 119.8 mW
+     - *Closing make signoff*, f2b6319
    * - power of one partition at TT, SRAMs 13.52 mW of it
      - 26.93 mW
      - *Closing make signoff*, f2b6319
@@ -222,7 +222,7 @@ in a working build, 0.6 ps short of that margin (*Partition at its 14,950
 um2 outline*). The closing ``make signoff`` built the second sizing again
 and gave +10.6 ps of hold at FF and +14.1 ps of setup at SS (*Closing make
 signoff*, f2b6319). Flat hold at FF over both levels was +9.0 ps on the closure
-rehearsal. Hold on paths between the spine and a partition is
+rehearsal and +9.7 ps in the closing run. Hold on paths between the spine and a partition is
 repaired at the top, and flat timing over both levels checks what the views
 cannot show.
 
@@ -236,8 +236,8 @@ takes the worst setup path through the group's ports and splits it into the
 share inside the source partition, the top's share and the share inside the
 destination partition, each against its budget: 560 ps outside a partition
 and 304 ps inside it, or 304 + 256 + 304 ps between two partitions. The
-figures are from the closure rehearsal (*Top on the partition at its
-outline*, dfaf7e5 to 75edbd7), where every row passes.
+figures are from the closing run (*Closing make signoff*, f2b6319), where
+every row passes.
 
 .. list-table::
    :header-rows: 1
@@ -250,14 +250,14 @@ outline*, dfaf7e5 to 75edbd7), where every row passes.
      - Slack (ps)
    * - ``u_mb1``
      - inputs from the spine
-     - 331.6 + 188.1
-     - 825.0
-     - 305.2
+     - 333.4 + 184.0
+     - 806.9
+     - 289.8
    * - ``u_mb1``
      - outputs to the spine
-     - 133.6 + 282.3
-     - 740.5
-     - 324.8
+     - 133.6 + 272.8
+     - 748.6
+     - 341.9
    * - ``u_mb1``
      - from the inner neighbour
      - tied low at the top, no path
@@ -265,71 +265,71 @@ outline*, dfaf7e5 to 75edbd7), where every row passes.
      - --
    * - ``u_mb1``
      - from the outer neighbour
-     - 234.7 + 4.5 + 158.7
-     - 819.9
-     - 421.6
+     - 231.2 + 10.2 + 198.6
+     - 842.5
+     - 402.7
    * - ``u_mb2``
      - inputs from the spine
-     - 332.2 + 188.2
-     - 825.0
-     - 304.3
+     - 334.0 + 184.1
+     - 806.9
+     - 288.8
    * - ``u_mb2``
      - outputs to the spine
-     - 133.3 + 318.7
-     - 740.8
-     - 289.1
+     - 130.9 + 317.7
+     - 748.9
+     - 300.1
    * - ``u_mb2``
      - from the inner neighbour
-     - 221.3 + 6.0 + 183.1
+     - 217.4 + 5.3 + 165.2
+     - 825.6
+     - 438.0
+   * - ``u_mb2``
+     - from the outer neighbour
+     - 263.3 + 211.1 + 232.7
+     - 799.1
+     - 92.8
+   * - ``u_mb3``
+     - inputs from the spine
+     - 261.3 + 226.8
      - 838.1
-     - 427.7
-   * - ``u_mb2``
-     - from the outer neighbour
-     - 263.8 + 194.7 + 256.8
-     - 803.3
-     - 88.3
-   * - ``u_mb3``
-     - inputs from the spine
-     - 272.8 + 221.3
-     - 851.8
-     - 357.8
+     - 349.9
    * - ``u_mb3``
      - outputs to the spine
-     - 156.0 + 347.3
-     - 731.9
-     - 228.1
+     - 143.4 + 333.7
+     - 731.5
+     - 254.4
    * - ``u_mb3``
      - from the inner neighbour
-     - 236.0 + 160.7 + 241.8
-     - 821.5
-     - 183.3
+     - 241.0 + 178.9 + 244.0
+     - 840.9
+     - 177.1
    * - ``u_mb3``
      - from the outer neighbour
-     - 235.2 + 8.8 + 173.0
-     - 820.5
-     - 403.2
+     - 245.1 + 9.4 + 176.7
+     - 832.2
+     - 400.6
    * - ``u_mb4``
      - inputs from the spine
-     - 276.4 + 216.1
-     - 852.5
-     - 359.7
+     - 276.0 + 230.5
+     - 835.8
+     - 329.1
    * - ``u_mb4``
      - outputs to the spine
-     - 160.3 + 267.0
-     - 732.2
-     - 304.4
+     - 156.0 + 263.2
+     - 731.4
+     - 312.2
    * - ``u_mb4``
      - from the inner neighbour
-     - 227.9 + 8.6 + 189.1
-     - 838.5
-     - 412.6
+     - 223.9 + 7.8 + 170.8
+     - 826.4
+     - 423.6
    * - ``u_mb4``
      - from the outer neighbour
      - tied low at the top, no path
      - --
      - --
 
-The tightest link is MB3 to MB2 between the rows (88.3 ps of slack), whose
+The tightest link is MB3 to MB2 between the rows (92.8 ps of slack), whose
 top share is one long wire across the channel. The test ports are left
 out, since they carry data only in shift.
 
@@ -501,8 +501,8 @@ and reads every flop of the chain report in each cycle once the chain is
 full, so a chain fed from another chain's input, swapped at both ends or
 out of its listed order fails. ``make scan-shift-probe`` runs both kinds of
 bad input on the placed partition and must see both fail. All ten chains
-passed with no wrong bit and no wrong flop on the closure rehearsal
-(*Top on the partition at its outline*, dfaf7e5 to 75edbd7).
+passed with no wrong bit and no wrong flop in the closing run
+(*Closing make signoff*, f2b6319).
 
 Hand-off views
 --------------
@@ -531,26 +531,22 @@ commit and of each file's size and checksum.
        its check's summary
 
 The kit has one set of extraction rules, so each SPEF serves every corner.
-The top's layout does not sign off yet, so its views are preliminary.
+The views come from the signed-off layouts of the closing ``make signoff``
+(*Closing make signoff*, f2b6319).
 
 Not checked
 -----------
 
-* No clean ``make signoff`` has run the final flow. The closure rehearsal
-  (*Top on the partition at its outline*) started as one in a clone of
-  dfaf7e5, took in later routing commits, and ran its steps after the
-  partition one by one; its top failed shift-mode hold on ``presetn`` to
-  ``u_apb_reset/hold1_n`` (-7.3 ps at FF), and the ECO change for it
-  (4d7067c) has not been run on the top.
-* The partition of the second sizing (957a545), which the next run builds,
-  was built by make in a working build and signed off there; the top has
-  not been built on it.
-* ``make scan-shift-probe`` has not run on the final layouts; it ran on
-  copies of the layouts of 12e061f (*Scan shift: chain membership and the
-  probe*).
-* DRC ran on a sample of windows, 36 of 162 in the partition
-  (*Partition ECO and first passing sign-off*, cfe8500) and 154 of 770 at
-  the top (*Both levels from a clean checkout: make signoff*, 12e061f).
+* The closing ``make signoff`` (*Closing make signoff*, f2b6319) kept the
+  partition's synthesis, placement, clock tree and routing from the same
+  clone's first run of 12eb295, whose scripts are unchanged; everything
+  after them ran in it. The same partition scripts gave a different
+  routing on another machine, so a rebuild elsewhere need not repeat its
+  figures to the picosecond.
+* ``make scan-shift-probe`` runs on the placed partition, not on the
+  routed one; in the closing run both bad inputs failed on both chains.
+* DRC ran on a sample of windows, 36 of 162 in the partition and 154 of
+  770 at the top (*Closing make signoff*, f2b6319).
 * The fakeram macros have no layout, so DRC and LVS took them as their LEF
   pins. Their timing rests on a typical-only view with twice the derate, so
   every SRAM timing figure is an estimate.

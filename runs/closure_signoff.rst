@@ -151,3 +151,97 @@ registers ended at +12.1 and +13.1 ps, under the 15 ps that the stage keeps
 on paths from an input but over the 5 ps of the others. After the final
 stage the flow's own extraction reads setup +10.0 ps at SS and hold +9.7 ps
 at FF.
+
+The top's sign-off run in ``make signoff``::
+
+    PASS  slack        39 of 39 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+          note: the deck ran on 154 of the die's 770 windows; --seed draws others
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+          note: survivor 28 (all): rtl/track_builder.sv:541: 'if (group_valid[i]' stuck at 1 in 'if (group_valid[i]', in the logic of u_track_builder.next_recorded
+          note: survivor 91 (control): rtl/cfg_sequencer.sv:56: 'state == IDLE' stuck at 1, in the logic of u_cfg_sequencer.start
+          note: survivor 97 (control): rtl/track_builder.sv:265: u_core_reset.hold2_n stuck at 1 in 'candidate_angle[i] <= '0', in the logic of u_track_builder.candidate_angle
+          note: survivor 102 (control): rtl/table_access.sv:92: u_mb4.u_table_access.command_copy stuck at 1
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       18 of 18 items passed
+    figures: ... die_area_um2=74491 core_area_um2=73998 cell_area_um2=4471.7 wire_length_um=4.7135e+05 power_mw=119.77 period_ns=0.891 setup_slack_ns=0.010046 hold_slack_ns=0.002672 ...
+    SIGNOFF PASS tse: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its tightest items are setup +10.0 ps at SS in the functional mode, hold
++9.7 ps at FF in the functional mode, and shift-mode hold +2.7 ps at FF on
+``presetn`` to ``u_apb_reset/hold1_n``, the path that failed on the
+rehearsal, which the ECO had read at +13.1 ps.
+
+The record
+----------
+
+``record`` compared both levels with the rows of ``runs/signoff.csv`` (the
+partition's from the working build of 957a545, the top's from the
+rehearsal, whose hold was -7.3 ps) and passed within its 2%. Both levels
+were then run again in full on the same layouts with ``--record``, so that
+``runs/signoff.csv`` holds this run's figures: the partition in the clone
+once its sign-off step had passed, the top beside make's run in a second
+checkout of f2b6319 that shares the clone's build folder::
+
+    SIGNOFF PASS tse_station: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tse: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own checks
+------------------------
+
+=================================== ======================================
+Own check                           Result
+=================================== ======================================
+flat setup / hold, func             +10.0 ps SS / +9.7 ps FF
+flat hold, shift                    +27.5 ps SS, +2.7 ps FF
+insertion, skew (clk)               440.0 ps, 52.6 ps at SS over 30,212
+                                    sinks; 279.9 ps, 33.4 ps at FF
+insertion, skew (pclk, SS)          462.0 ps, 23.4 ps over 157 sinks
+partition utilization               53.8% (planned 54%)
+hold buffers, SLVT                  4.4% of cell area (partition 4.8%,
+                                    spine 2.6%), 0%
+largest clock-pin slew, SS          90.0 ps at the top, 62.2 ps in the
+                                    partition (reported, not judged)
+partition budgets                   14 of 14 pass, tightest MB3 to MB2
+                                    with 92.8 ps of slack
+bump feed points                    match the power grid
+scan shift, ten chains              10 passed, 0 bits and 0 flops wrong
+scan shift probe                    both bad inputs fail on both chains
+                                    (``0 passed, 2 failed`` each)
+four-state reset run                FOUR-STATE PASS
+=================================== ======================================
+
+``make handoff`` built every view of both levels, the insertion-delay
+table and the budget table. ``make signoff`` ended::
+
+    11 passed, failed: none
+
+The mutant draw differs between sign-off runs of the same layout: make's
+run of the top left four survivors, ``rtl/track_builder.sv:541``,
+``rtl/cfg_sequencer.sv:56``, ``rtl/table_access.sv:92`` and, new,
+``rtl/track_builder.sv:265`` (``u_core_reset.hold2_n`` stuck at 1 in the
+reset of ``candidate_angle``); the release run left the first three. The
+partition's runs left ``rtl/candidate_store.sv:35`` and ``:36`` and
+``rtl/table_access.sv:92``. Each level's mutant check passed in every run.
+No better test for them was written in this round.
+
+Release 1.0
+-----------
+
+Commit db1d20a added this record's first part, the recorded figures, the
+pictures and the emptied pending list to f2b6319. In a second checkout of
+db1d20a whose build folder is the closing run's, both release runs were
+started together while make's own checks ran::
+
+    signoff run signoff/tse_station.toml --release
+    SIGNOFF PASS tse_station: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/tse.toml --release
+    SIGNOFF PASS tse: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make signoff`` was not run again in that checkout, so the release's
+verdicts rest on the layouts of the closing run.

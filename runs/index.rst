@@ -296,3 +296,47 @@ without taps. The commit is the one whose files made the run.
      - 4,472 (spine)
      - dfaf7e5 to 75edbd7
      - closure_top.rst
+   * - closing make signoff, first run
+     - tse_station
+     - route, then the ECO stopped in incremental global route (GRT-0116, one track of overflow)
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - 5,596
+     - 12eb295
+     - closure_signoff.rst
+   * - closing make signoff, partition
+     - tse_station
+     - ECO, final, whole sign-off: SIGNOFF PASS, 29 passed; 53.8%
+     - +14.1
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 5,598
+     - f2b6319
+     - closure_signoff.rst
+   * - closing make signoff, top
+     - tse
+     - ECO, final, whole sign-off: SIGNOFF PASS, 30 passed
+     - +10.0
+     - 0
+     - +2.7 (FF, shift)
+     - 0
+     - 0
+     - 4,472 (spine)
+     - f2b6319
+     - closure_signoff.rst
+   * - release 1.0
+     - both
+     - signoff run --release at both levels: SIGNOFF PASS, 29 and 30 passed
+     - +14.1 / +10.0
+     - 0
+     - +10.6 / +2.7 (FF)
+     - 0
+     - 0
+     - 5,598 / 4,472 (spine)
+     - db1d20a
+     - closure_signoff.rst

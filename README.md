@@ -18,83 +18,86 @@ matchers in four shades of teal, lane pipelines in gold and candidate store
 in plum; in the spine the track builder (blue), the exchange (orange) at the
 north edge and the input bank (red) and APB (pink) at the south edge.
 
-**Status: not signed off.** No `make signoff` from a clean checkout has yet
-given `SIGNOFF PASS` at both levels with every own check passing. The
-closure rehearsal ran `make signoff` in a fresh clone of commit dfaf7e5
-(`runs/closure_partition.rst`, `runs/closure_top.rst`); later commits were
-pulled into it and its steps after the partition ran one by one, so it is
-not the closing run:
+**Status: signed off.** `make signoff` gave `SIGNOFF PASS` at both levels
+on the layouts of commit f2b6319 (`runs/closure_signoff.rst`):
+`tse_station` 29 passed, `tse` 30 passed, all eleven steps of the run
+passed (`11 passed, failed: none`), among them every own check, and
+`signoff/pending` is empty. The run began in a fresh clone of 12eb295
+with an empty build folder, which stopped in the partition's ECO; f2b6319
+(the ECO stages' incremental global route goes on with congestion) was
+pulled into that clone, and make redid every stage from the partition's
+ECO on, the top's from synthesis, while it kept the partition's synthesis,
+placement, clock tree and routing of 12eb295, whose scripts f2b6319 does not
+change. No step ran by hand.
 
-- The partition `tse_station` at its 14,950 um2 outline: `SIGNOFF PASS`,
-  29 passed, the outline goal and the record among them (setup +17.1 ps at
-  SS, hold +11.6 ps at FF). It filled 54.04% of its core, over the 54% that
-  the project's utilization check holds, so the core was widened by four
-  sites inside the same die (commit 957a545). Built by make in a working
-  build, that partition fills 53.8%, passes sign-off (28 passed) with setup
-  +11.9 ps at SS and hold +9.4 ps at FF, and its figures are the recorded
-  ones in `runs/signoff.csv`.
-- The top `tse`, on the rehearsal's partition of the first sizing: `SIGNOFF FAIL`, 28 passed, failed slack
-  alone. One shift-mode hold path, `presetn` to `u_apb_reset/hold1_n`, misses
-  by 7.3 ps at FF and 0.2 ps at TT; every functional setup and hold check
-  passes (setup +5.4 ps at SS, hold +9.0 ps at FF), as do electrical
-  (no slew miss), DRC, LVS, IR drop, mutants, levels and the 74,500 um2
-  outline goal. The top's ECO read that path at +3.3 ps; it now keeps 15 ps
-  on shift-mode paths from an input and times SS, TT and FF each in a
-  session of its own (commit 4d7067c), which has not been run on the top.
-  Its figures were recorded from this run, with the hold miss.
+**Release 1.0** is commit db1d20a, whose flow and design files are those of
+f2b6319 (it adds run records, documents, the recorded figures, the pictures
+and the emptied pending list). In a checkout of db1d20a that shares the closing run's build folder,
+`signoff run signoff/tse_station.toml --release` gave `SIGNOFF PASS
+tse_station: 29 passed` and `signoff run signoff/tse.toml --release` gave
+`SIGNOFF PASS tse: 30 passed` (`runs/closure_signoff.rst`). `make signoff`
+was not run again in that checkout; the release's verdicts rest on the
+closing run's layouts.
 
 RTL freeze is declared at commit c2d600a. From there an RTL change needs a
 reason from a report, a review or a failing test; none was made.
 
 ## Targets
 
-Figures are from the runs in `runs/`: "rehearsal" is the closure rehearsal
-of commit dfaf7e5 (`runs/closure_top.rst`), "partition 957a545" the
-partition of the second sizing (`runs/closure_partition.rst`). The slow
-corner is SS (0.63 V, 100 C) with maximum RC, the fast one FF with minimum
-RC, both with 5% derates and the specification's uncertainty.
+Figures are from the closing `make signoff` of f2b6319
+(`runs/closure_signoff.rst`): sign-off's own figures, and the project's
+checks (`make checks`) on the same layouts. The slow corner is SS (0.63 V,
+100 C) with maximum RC, the fast one FF with minimum RC, both with 5%
+derates and the specification's uncertainty.
 
-| Target | Bound | Measured | Run |
-|---|---|---|---|
-| Setup and hold closed in every mode, flat, extracted | no violation | flat over both levels: func setup +5.4 ps (SS), func hold +9.0 ps (FF), shift hold -7.3 ps (FF, one endpoint, `presetn` to `u_apb_reset/hold1_n`); partition alone +11.9 ps and +9.4 ps | rehearsal (`make checks`); partition 957a545 |
-| Clock insertion delay, pin to any flop or SRAM | 600 ps | 443.9 ps at SS, flat over 30,212 clk sinks | rehearsal (`make checks`) |
-| Skew over every flop and SRAM clock pin | 100 ps | 50.7 ps at SS, 36.7 ps at FF, flat | rehearsal (`make checks`) |
-| Hold buffers | under 10% of cell area | 4.6% of the whole (partition 5.0%, spine 2.6%) | rehearsal (`make checks`) |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | rehearsal (`make checks`) |
-| Static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.39% over its M6 pins; top 0.72% at 90 VDD and 80 VSS bump feed points | partition 957a545; rehearsal |
-| Latency, segment to its track | 24 cycles | 23 cycles | sign-off bench at both levels |
-| Throughput | 2 segments per station cycle | 2.000 | sign-off bench at both levels |
-| Partition outline (goal) | 14,950 um2 | 14,949.97 um2 (87.750 x 170.370 um) | partition 957a545 |
-| Top outline (goal) | 74,500 um2 | 74,491 um2 (215.500 x 345.666 um) | rehearsal |
-| Partition utilization | 54% | 53.8% (5,597 um2 of cells, 59 of taps, 2,107 of SRAM over 14,433 um2); 54.04% at the first sizing | partition 957a545; rehearsal |
-| Port registers from their level's mean | 35 ps (sign-off 44.6 ps) | partition 9.9 ps, top 15.8 ps (SS) | partition 957a545; rehearsal |
-| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 18 of 20, partition 30 of 30 and 17 of 20 | rehearsal; `runs/mutants.rst` |
-| Coverage | 90% lines and branches | top 99.8% lines and 99.0% branches, partition 99.4% and 99.2% | rehearsal |
-| Partition size | plan 26,000 cells | 32,926 cells at synthesis (D = 1), 5,597 um2 routed | `window_depth`, partition 957a545 |
-| Spine size | plan 13,000 cells | 30,675 cells routed, 4,472 um2 | rehearsal |
+| Target | Bound | Measured |
+|---|---|---|
+| Setup and hold closed in every mode, flat, extracted | no violation | sign-off: top setup +10.0 ps (SS), hold +9.7 ps (FF, functional) and +2.7 ps (FF, shift); partition +14.1 ps and +10.6 ps. Flat over both levels (`make checks`): func setup +10.0 ps (SS), func hold +9.7 ps (FF), shift hold +2.7 ps (FF); every mode and corner passes |
+| Clock insertion delay, pin to any flop or SRAM | 600 ps | 440.0 ps at SS over 30,212 clk sinks; pclk 462.0 ps over its 157 |
+| Skew over every flop and SRAM clock pin | 100 ps | clk 52.6 ps at SS and 33.4 ps at FF, flat; pclk 23.4 ps at SS |
+| Hold buffers | under 10% of cell area | 4.4% of the whole (partition 4.8%, spine 2.6%) |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) |
+| Static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.39% over its M6 pins; top 0.72% at 90 VDD and 80 VSS bump feed points |
+| Latency, segment to its track | 24 cycles | 23 cycles (sign-off bench at both levels) |
+| Throughput | 2 segments per station cycle | 2.000 (sign-off bench at both levels) |
+| Partition outline (goal) | 14,950 um2 | 14,949.97 um2 (87.750 x 170.370 um) |
+| Top outline (goal) | 74,500 um2 | 74,491 um2 (215.500 x 345.666 um) |
+| Partition utilization | 54% | 53.8% (5,598 um2 of cells, 59 of taps, 2,107 of SRAM over 14,433 um2) |
+| Port registers from their level's mean | 35 ps (sign-off 44.6 ps) | partition 10.3 ps, top 15.9 ps (SS) |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 17 of 20, partition 30 of 30 and 17 of 20 |
+| Coverage | 90% lines and branches | top 99.8% lines and 99.0% branches, partition 99.4% and 99.2% |
+| Partition size | plan 26,000 cells | 32,926 cells at synthesis (D = 1), 5,598 um2 routed |
+| Spine size | plan 13,000 cells | 30,668 cells placed, 4,472 um2 routed |
 
-Power is 26.93 mW a partition (957a545) and 119.9 mW for the whole
-(rehearsal) at TT, with pclk at the specification's 10 ns.
+Power is 26.93 mW a partition and 119.8 mW for the whole at TT, with pclk
+at the specification's 10 ns; the four partitions take 107.7 mW of it, 13.52 mW
+of each in its SRAMs.
 
 ## Open items
 
-Each miss of a sign-off run stands in `signoff/pending` with its figure.
+Nothing stands in `signoff/pending`. What is open besides:
 
-- The top misses shift-mode hold on `presetn` to `u_apb_reset/hold1_n` by
-  7.3 ps at FF and 0.2 ps at TT. The fix in the ECO stage (4d7067c) has not
-  been run on the top.
-- No clean `make signoff` has run the final flow: the second partition
-  sizing, the ECO's shift fix and the ECO stages together.
-- The top's figures in `runs/signoff.csv` come from the rehearsal, whose
-  top failed that hold path.
-- The partition's own hold margin is 9.4 ps at FF at the second sizing,
-  short of the 10 ps that it keeps against flat timing; flat hold at FF
-  was +9.0 ps on the rehearsal.
-- Setup at SS after the top's ECO is +5.4 ps. A taller track-builder region
-  gained 7.6 ps, routed and extracted, and is not taken in this round
+- Four mutants of sign-off's draw survive at the top and three in the
+  partition, each still without the better test that the rules ask for
+  (`runs/mutants.rst`): at the top `rtl/track_builder.sv:541`, the control
+  mutants `rtl/cfg_sequencer.sv:56` and `rtl/table_access.sv:92`, and
+  `rtl/track_builder.sv:265` (`u_core_reset.hold2_n` stuck at 1 in the
+  reset of `candidate_angle`), new in this draw; in the partition
+  `rtl/candidate_store.sv:35` (slot 0) and `:36` (slot 11) and
+  `rtl/table_access.sv:92`.
+- The top's shift-mode hold at FF is +2.7 ps on `presetn` to
+  `u_apb_reset/hold1_n`, which the ECO read at +13.1 ps: sign-off counts an
+  input's budget from the register nearest the mean clock arrival on its
+  own extraction, about 10 ps apart from the ECO's reading, as on the
+  rehearsal (design review, C10). The 15 ps that the ECO keeps on paths
+  from an input covered it with 2.7 ps to spare.
+- Setup at SS after the top's ECO is +10.0 ps, under the 15 ps at which the
+  taller track-builder region was to be compared; that comparison, routed
+  and extracted, gained 7.6 ps and is not taken in this release
   (`runs/top_region.rst`).
-- Release 1.0 has not been made: it needs the closing `make signoff` and
-  `signoff run --release` at both levels.
+- The same partition scripts routed in eleven iterations on one machine
+  and in eight on another, with different layouts: a rebuild on another
+  machine need not repeat these figures to the picosecond.
 - The partition holds 33,000 cells against the plan's 26,000 at the
   smallest window depth; each of the four matchers selects its candidates
   from the whole store, where one shared window select would serve all four.
@@ -103,10 +106,6 @@ Each miss of a sign-off run stands in `signoff/pending` with its figure.
 - With a window depth of 1 only the current crossing takes part in matching.
   A muon that crosses the 11/0 sector edge keeps only its sector-0 track, and
   tracks of different crossings are not compared (doc/design_review.rst).
-- Five mutants cannot be observed (`runs/mutants.rst`): at the top
-  `rtl/track_builder.sv:541` and the control mutants `rtl/cfg_sequencer.sv:56`
-  and `rtl/table_access.sv:92`; in the partition `rtl/candidate_store.sv:35`
-  (slot 0) and `:36` (slot 11) and `rtl/table_access.sv:92`.
 - Reading the sequencer found a case that no run covers: a `presetn` during
   a table access with a new request before the access ends would hang the
   handshake at a pclk much faster than the specified 10 ns (design review,
