@@ -77,14 +77,16 @@ of each in its SRAMs.
 
 Nothing stands in `signoff/pending`. What is open besides:
 
-- Four mutants of sign-off's draw survive at the top and three in the
-  partition, each still without the better test that the rules ask for
-  (`runs/mutants.rst`): at the top `rtl/track_builder.sv:541`, the control
-  mutants `rtl/cfg_sequencer.sv:56` and `rtl/table_access.sv:92`, and
-  `rtl/track_builder.sv:265` (`u_core_reset.hold2_n` stuck at 1 in the
-  reset of `candidate_angle`), new in this draw; in the partition
+- Sign-off's mutant draw leaves survivors at both levels, and its mutant
+  checks pass (`runs/mutants.rst`, `runs/closure_signoff.rst`): at the top
+  `rtl/track_builder.sv:541` and the control mutants
+  `rtl/cfg_sequencer.sv:56` and `rtl/table_access.sv:92`; in the partition
   `rtl/candidate_store.sv:35` (slot 0) and `:36` (slot 11) and
-  `rtl/table_access.sv:92`.
+  `rtl/table_access.sv:92`. The design review (C5) shows from the RTL why
+  no test can observe them. The closing run's draw at the top left one
+  more, `rtl/track_builder.sv:265` (`u_core_reset.hold2_n` stuck at 1 in
+  the reset of `candidate_angle`), which has no test yet and has not been
+  shown unobservable.
 - The top's shift-mode hold at FF is +2.7 ps on `presetn` to
   `u_apb_reset/hold1_n`, which the ECO read at +13.1 ps: sign-off counts an
   input's budget from the register nearest the mean clock arrival on its
