@@ -46,13 +46,15 @@ libraries: $(LIBERTY) $(SRAM_POWER_VIEWS)
 FORCE:
 
 # A stage is redone when its inputs' content changes, not their dates: its
-# stamp holds their hash and is rewritten only when the hash changes.
+# stamp holds their hash and is rewritten only when the hash changes. Steps
+# of make signoff that run side by side may check one stamp at once, so
+# each writes its own temporary file.
 TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null)
 
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2) $(TOOL_VERSIONS)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { echo '$(2) $(TOOL_VERSIONS)'; sha256sum $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # partition
@@ -208,6 +210,7 @@ TSE_SDC := constraints/tse.func.sdc
 TOP_NETLIST := $(TSE_BUILD)/1_synth.v
 EARLY_VIEWS ?= $(STATION)/views
 -include flow/tse.mk
+-include flow/eco.mk
 
 # the project's own checks on the final layouts
 -include flow/checks.mk
@@ -255,10 +258,14 @@ model:
 	@if [ -d model ]; then $(PYTHON) model/test_model.py; fi
 
 # continuous integration, every step run
-CI_STEPS := ci-function ci-station-design place-station early-station early-top check-floorplan
+CI_STEPS := ci-function ci-eco-function bench-eco-fault ci-station-design place-station early-station early-top check-floorplan
 
 ci-function:
 	$(SIGNOFF) run signoff/tse.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/tse.function
+
+# the patched copy of release 1.1 and its bench
+ci-eco-function: $(ECO_DESIGN)
+	$(SIGNOFF) run signoff/tse_eco.toml --only lock,design,bench --out $(BUILD)/signoff/tse_eco.function
 
 ci-station-design:
 	$(SIGNOFF) run signoff/tse_station.toml --only lock,design --out $(BUILD)/signoff/tse_station.function
@@ -275,15 +282,34 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Every level from a clean checkout to GDS, the sign-off command on each,
-# and the project's own checks. Each step runs even when an earlier one
-# fails, and the summary names the failures. The partition's sign-off run
-# goes on beside the top's layout steps, and the top's sign-off run, which
-# reads the partition's verdict, waits for it.
-SIGNOFF_FIRST_STEPS := libraries final-station
-SIGNOFF_PARTITION_STEPS := signoff-station
-SIGNOFF_STEPS := final-top check-bump-sources signoff-top checks handoff scan-shift-final scan-shift-probe four-state
+# Every level from a clean checkout to GDS, the 1.1 ECO included, the
+# sign-off command on each, and the project's own checks on the 1.1 layout.
+# Steps run side by side where they do not wait for one another, at most
+# SIGNOFF_JOBS at once, and each runs even when an earlier one failed; the
+# summary names the failures. The sign-off runs of the top and of the ECO
+# read the partition's verdict, so they wait for it.
+SIGNOFF_JOBS := 3
 SIGNOFF_LOGS := $(BUILD)/logs/signoff
+SIGNOFF_STEPS := libraries eco-copy final-station scan-shift-probe signoff-station final-top check-bump-sources \
+  signoff-top final-eco signoff-eco checks-eco handoff scan-shift-eco four-state-eco
+
+signoff-step-final-station signoff-step-eco-copy: signoff-step-libraries
+signoff-step-scan-shift-probe signoff-step-signoff-station signoff-step-final-top: signoff-step-final-station
+signoff-step-check-bump-sources: signoff-step-final-top
+signoff-step-final-eco: signoff-step-final-top signoff-step-eco-copy
+signoff-step-signoff-top: signoff-step-final-top signoff-step-signoff-station
+signoff-step-signoff-eco: signoff-step-final-eco signoff-step-signoff-station
+signoff-step-checks-eco signoff-step-scan-shift-eco: signoff-step-final-eco
+signoff-step-handoff: signoff-step-checks-eco
+signoff-step-four-state-eco: signoff-step-eco-copy
+
+.PHONY: $(SIGNOFF_STEPS:%=signoff-step-%)
+$(SIGNOFF_STEPS:%=signoff-step-%):
+	@begun=$$(date +%s); \
+	if $(MAKE) -j1 --no-print-directory $(@:signoff-step-%=%) > $(SIGNOFF_LOGS)/$(@:signoff-step-%=%).log 2>&1; then \
+	  result=passed; else result=FAILED; fi; \
+	echo "signoff: $(@:signoff-step-%=%) $$result, $$(( ($$(date +%s) - begun) / 60 )) min, ended $$(date -u +%H:%M)" \
+	  | tee $(SIGNOFF_LOGS)/$(@:signoff-step-%=%).result
 
 signoff-station: $(SRAM_POWER_VIEWS)
 	$(SIGNOFF) run signoff/tse_station.toml
@@ -292,26 +318,22 @@ signoff-top: $(SRAM_POWER_VIEWS)
 	$(SIGNOFF) run signoff/tse.toml
 
 scan-shift-final:
-	$(MAKE) --no-print-directory SCAN_TOP_DATABASE=$(TSE_BUILD)/6_final.odb scan-shift-top
+	$(MAKE) --no-print-directory SCAN_TOP_DATABASE=$(TOP_DATABASE) scan-shift-top
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
-	step() { \
-	  if $(MAKE) --no-print-directory $$1 > $(SIGNOFF_LOGS)/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
-	  cat $(SIGNOFF_LOGS)/$$1.log; echo "signoff: $$1 $$result" | tee $(SIGNOFF_LOGS)/$$1.result; \
-	}; \
-	for first_step in $(SIGNOFF_FIRST_STEPS); do step $$first_step; done; \
-	{ for partition_step in $(SIGNOFF_PARTITION_STEPS); do step $$partition_step; done > $(SIGNOFF_LOGS)/partition.out; } & \
-	partition=$$!; \
-	for top_step in $(SIGNOFF_STEPS); do \
-	  if [ $$top_step = signoff-top ]; then wait $$partition || true; cat $(SIGNOFF_LOGS)/partition.out; fi; \
-	  step $$top_step; \
-	done; \
-	wait; \
-	passed=$$(cat $(SIGNOFF_LOGS)/*.result | grep -c ' passed$$' || true); \
-	failed=$$(grep -l ' FAILED$$' $(SIGNOFF_LOGS)/*.result | xargs -r -n1 basename | sed 's/\.result$$//' | tr '\n' ' ' || true); \
-	echo "$$passed passed, failed: $${failed:-none}"; \
-	[ -z "$$failed" ]
+	begun=$$(date +%s); \
+	$(MAKE) -j$(SIGNOFF_JOBS) --no-print-directory $(SIGNOFF_STEPS:%=signoff-step-%); \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; tail -40 $(SIGNOFF_LOGS)/$$step.log; \
+	done > $(SIGNOFF_LOGS)/tails.txt; \
+	cat $(SIGNOFF_LOGS)/*.result; \
+	passed=$$(cat $(SIGNOFF_LOGS)/*.result | grep -c ' passed,' || true); \
+	failed=$$(grep -l ' FAILED,' $(SIGNOFF_LOGS)/*.result | xargs -r -n1 basename | sed 's/\.result$$//' | tr '\n' ' ' || true); \
+	missing=$$(for step in $(SIGNOFF_STEPS); do [ -f $(SIGNOFF_LOGS)/$$step.result ] || echo -n "$$step "; done); \
+	echo "wall time $$(( ($$(date +%s) - begun) / 60 )) min"; \
+	echo "$$passed passed, failed: $${failed:-none}$${missing:+, not run: $$missing}"; \
+	[ -z "$$failed" ] && [ -z "$$missing" ]
 
 clean-station:
 	rm -rf $(STATION)
