@@ -8,7 +8,8 @@ plan added the cases S1 to S6. Every row of the first three tables held for
 the plan as it then stood, and its fix is in the specification. Findings that
 the review called lesser, or answered with a statement in the specification,
 are listed as minor (L1 to L10). The last table holds the cases found during
-closure (C1 to C12), each from a run record. The last column names the bench
+closure (C1 to C15), each from a run record or, where the row says so,
+from reading the RTL. The last column names the bench
 run (``+test=NAME``) or the flow run that covers each row.
 
 Ordinary operation
@@ -347,8 +348,20 @@ Closure
        catches 30 of 30 (was 29), the top 29 of 30 with 8 proved equivalent.
        Open: make's sign-off run of the top in *Closing make signoff*
        (f2b6319) drew a further control survivor,
-       ``track_builder.sv:265`` (``u_core_reset.hold2_n`` stuck at 1),
-       which has no test yet
+       ``track_builder.sv:265`` (``u_core_reset.hold2_n`` stuck at 1, so
+       ``candidate_angle[i]`` keeps or loads its value in reset). No test
+       can observe it: ``candidate_angle[i]`` is read only into
+       ``late_angle[i]`` (``:360``), and from there through ``group_angle``
+       and ``held_angle`` to the angle field of ``track[i]`` (``:518``,
+       ``:616``, ``:698``). Each stage writes its angle at the same edge as
+       its valid bit, with no enable, and every valid bit is cleared in
+       reset, so an angle left by a reset travels only with valid 0 and is
+       overwritten at the stage's next edge out of reset. The ranker takes
+       ``track[i]`` only where ``track_valid[i]`` is set
+       (``track_ranker.sv:40`` to ``:54``). The bench of release 1.1 ran
+       with the mutant written both ways (kept value and loaded seed
+       angle), from four start states, and every run passed; a
+       module-level proof did not conclude in 20 minutes
    * - C6
      - The scan shift could not tell two chains of equal length swapped at
        both ends, and no run showed that it would see a swap.
@@ -431,6 +444,46 @@ Closure
        the stage reports, and sign-off's DRC judge the result.
      - the partition's ECO in *Closing make signoff* (f2b6319): 0 router
        violations, 0 antenna violations, sign-off DRC 3 of 3
+   * - C13
+     - Found by reasoning from the RTL while deriving the 1.1 reset lengths,
+       and seen in a stand-alone simulation of the handshake units with
+       random synchronizer sampling, which the repository does not keep (the
+       project's bench has no such case): ``presetn`` clears the
+       pclk copy of the core reset state, which reads "not in reset" for two
+       ``pclk`` cycles after the APB side leaves reset. If ``rst_n`` rises
+       inside that window (38 to 66 ns after ``presetn`` at the design
+       clocks), a transfer that already completed with ``apb_pslverr`` is
+       still carried out, and its acknowledge can complete the next
+       transfer with the wrong data. Releases 1.0 and 1.1 both have it.
+     - serious
+     - None in the RTL of 1.1. The 1.1 specification and integration notes
+       require the core side to leave reset first, or at least two ``pclk``
+       cycles after the APB side. Holding the request until the
+       synchronized core state is valid would remove the window.
+     - open; the bench releases both resets together, which meets the rule
+   * - C14
+     - Seen in the same stand-alone simulation, at the design clocks: if a read's
+       acknowledge has reached ``pclk`` when ``rst_n`` falls, the read
+       completes without ``apb_pslverr`` and returns 0 or a mix of its data
+       and 0, because ``rst_n`` clears the read data register (about one
+       core reset in ten in mid-traffic). The 1.0 specification said that
+       such an access always completes with ``apb_pslverr``.
+     - serious
+     - None in the RTL of 1.1. The 1.1 interface notes state that such an
+       access completes without ``apb_pslverr`` and promise nothing of the
+       read data. Taking the read data register out of reset would keep
+       the data.
+     - open; no bench run reads the data of an access cut by ``rst_n``
+   * - C15
+     - Seen in the same stand-alone simulation, at ``pclk`` periods of 1.19 ns and
+       less (under about three ``clk`` periods): the sequencer can copy the
+       held command while ``presetn`` is clearing it, and so carry out a
+       mixed or cleared command. It cannot happen at the specified 10 ns,
+       and no reset length avoids it.
+     - minor
+     - None; the specified ``pclk`` is 11 ``clk`` periods. Keeping the held
+       command through ``presetn`` would remove it.
+     - open; the bench runs ``pclk`` at 2 ns and 10 ns
 
 Limitations kept
 ----------------

@@ -45,7 +45,7 @@ synth-eco: $(ECO_BUILD)/1_synth.v
 
 # the changed unit's endpoints whose logic cone differs, and their cones
 $(ECO_BUILD)/change.stamp: $(ECO_BUILD)/1_synth.v $(TOP_NETLIST) FORCE
-	$(call stamp,$(ECO_BUILD)/1_synth.v $(TOP_NETLIST) $(STATION_LEF) flow/tse/eco_cones.tcl $(TSE_STAGE_COMMON),$(ECO_MODULE))
+	$(call stamp,$(ECO_BUILD)/1_synth.v $(TOP_NETLIST) $(STATION_LEF) flow/tse/eco_cones.tcl $(SCAN_TCL) $(TSE_STAGE_COMMON),$(ECO_MODULE))
 
 $(ECO_BUILD)/change.tcl: $(ECO_BUILD)/change.stamp | $(LIBERTY)
 	$(call run_eco_stage,$(ECO_ENV) NETLIST=$(TOP_NETLIST) OUTPUT=$(ECO_BUILD)/cones_1.0.txt \

@@ -1,5 +1,6 @@
 source flow/common/read_design.tcl
 source flow/tse/load.tcl
+source flow/common/scan.tcl
 package require md5
 
 read_top_lefs
@@ -22,15 +23,6 @@ proc module_logic {inst} {
   return [expr {[in_module $inst] && ![is_register $inst]}]
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # A source of the module's logic goes by a name that the routed database
 # shares: a net that crosses the module's boundary by its name in the top
 # module, and a net inside it by the register, clock gate or macro pin that
@@ -41,7 +33,7 @@ proc source_name {net} {
   if {![string match $module/* [$net getName]]} {
     return [list net [$net getName]]
   }
-  set driver [net_driver $net]
+  set driver [scan_cell_driver $net]
   if {$driver ne "NULL"} {
     return [list pin [[$driver getInst] getName] [[$driver getMTerm] getName]]
   }
@@ -134,7 +126,7 @@ proc net_words {net} {
   if {[info exists words_of($net)]} {
     return $words_of($net)
   }
-  set driver [net_driver $net]
+  set driver [scan_cell_driver $net]
   if {$driver eq "NULL" || ![module_logic [$driver getInst]]} {
     set words_of($net) [source_words [source_name $net]]
   } else {
@@ -233,7 +225,7 @@ if {![dict size $changed]} {
 # computes, which the routed database still holds under that name.
 proc collect_cone {net} {
   global cone_cells sources frozen_logic
-  set driver [net_driver $net]
+  set driver [scan_cell_driver $net]
   if {$driver eq "NULL" || ![module_logic [$driver getInst]]} {
     dict set sources [$net getName] [source_name $net]
     return
