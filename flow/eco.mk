@@ -101,8 +101,13 @@ ECO_FAULT_TESTS := apb_reset_table
 ECO_BENCH_MODELS = $(sort $(wildcard $(ECO_SRC)/tb/models/*.sv))
 ECO_BENCH_RTL = $(ECO_SRC)/rtl/tse_pkg.sv $(filter-out $(ECO_SRC)/rtl/tse_pkg.sv,$(ECO_RTL))
 
+# The 1.1 bench runs apb_reset_table in place of apb_reset and both_resets.
+ECO_BENCH_TESTS := workload sector_edges merging latency_crossings exchange table_stuck core_reset \
+  apb_reset_table registers random frame_errors
+
 bench-eco: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory BENCH_DIR=$(ECO_BUILD)/bench BENCH_CASES=$(ECO_SRC)/tests/cases \
+	  BENCH_TESTS="$(ECO_BENCH_TESTS)" \
 	  BENCH_SOURCES="$(ECO_BENCH_RTL) $(ECO_BENCH_MODELS) $(ECO_SRC)/tb/tse_tb.sv" bench
 
 bench-eco-fault: $(ECO_DESIGN)

@@ -40,7 +40,21 @@ was not run again in that checkout; the release's verdicts rest on the
 closing run's layouts.
 
 RTL freeze is declared at commit c2d600a. From there an RTL change needs a
-reason from a report, a review or a failing test; none was made.
+reason from a report, a review or a failing test. The only one is release
+1.1's, made as an ECO.
+
+**Release 1.1** mends the configuration handshake under `presetn` (design
+review, C9). If `presetn` falls during a table access and the APB master
+starts a new access at the first `pclk` edge that accepts one, the 1.0
+sequencer can finish the old access with its acknowledge dropped and then
+wait in RELEASE for a request that never falls; only `rst_n` recovers it.
+The bench run `apb_reset_table` hangs so on 1.0 at a 2 ns `pclk`. The fix
+returns an aborted access from RELEASE at once (`eco/rtl.patch`), and is
+made as a functional ECO on the routed 1.0 top, so the 1.0 RTL, bench,
+constraints and scripts stay as they are and make still rebuilds the 1.0
+layout. The 1.1 bench and specification rows are `eco/bench.patch` and
+`eco/doc.patch`; make applies all three to a copy in `build/tse_eco/src/`.
+The ECO stage, its figures and its sign-off are in `runs/eco_1_1.rst`.
 
 ## Targets
 
@@ -85,8 +99,9 @@ Nothing stands in `signoff/pending`. What is open besides:
   `rtl/table_access.sv:92`. The design review (C5) shows from the RTL why
   no test can observe them. The closing run's draw at the top left one
   more, `rtl/track_builder.sv:265` (`u_core_reset.hold2_n` stuck at 1 in
-  the reset of `candidate_angle`), which has no test yet and has not been
-  shown unobservable.
+  the reset of `candidate_angle`); C5 shows from the RTL that no output can
+  see it, and the 1.1 bench with the mutant written by hand passed every
+  run.
 - The top's shift-mode hold at FF is +2.7 ps on `presetn` to
   `u_apb_reset/hold1_n`, which the ECO read at +13.1 ps: sign-off counts an
   input's budget from the register nearest the mean clock arrival on its
@@ -108,10 +123,17 @@ Nothing stands in `signoff/pending`. What is open besides:
 - With a window depth of 1 only the current crossing takes part in matching.
   A muon that crosses the 11/0 sector edge keeps only its sector-0 track, and
   tracks of different crossings are not compared (doc/design_review.rst).
-- Reading the sequencer found a case that no run covers: a `presetn` during
-  a table access with a new request before the access ends would hang the
-  handshake at a pclk much faster than the specified 10 ns (design review,
-  C9).
+- Release 1.0 hangs the configuration handshake when `presetn` falls
+  during a table access and a new access starts at once (C9); release 1.1
+  mends it. Deriving 1.1's reset lengths found three weaknesses that both
+  releases share, seen in a stand-alone simulation of the handshake units
+  that the repository does not keep (C13 to C15): a release of `rst_n` 38
+  to 66 ns after `presetn` can carry out a transfer that already completed
+  with `apb_pslverr` (1.1's documents require the core side to leave reset
+  first); a read cut by `rst_n` after its acknowledge reached `pclk`
+  completes without `apb_pslverr` with cleared data; and at a `pclk` under
+  about three core periods a command can be copied while `presetn` clears
+  it.
 - Verilator's scan shift is two-state, so an unknown value in a chain is
   not seen.
 
@@ -130,6 +152,7 @@ Nothing stands in `signoff/pending`. What is open besides:
 | `scripts/` | the project's own checks (floorplan, scan shift, flat timing, clock insertion, partition budgets, layout figures, bump feed points, estimate correlation) and the layout pictures |
 | `doc/` | the specification (`spec.rst`), `interface.rst`, `design_review.rst`, `integration.rst` |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `eco/` | release 1.1's patches to the RTL, the bench and tests, and the documents, which make applies to a copy |
 
 ## Building and testing
 
@@ -145,6 +168,9 @@ The test command is
     make ci
 
 It runs `signoff run signoff/tse.toml --only lock,design,bench,mutants,coverage`,
+`signoff run signoff/tse_eco.toml --only lock,design,bench` on the patched
+copy, the new bench case on the 1.0 RTL (`make bench-eco-fault`, which
+passes when the case fails there),
 the partition flow through placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on both levels (the top on the
@@ -152,11 +178,23 @@ placed partition's views, in a folder of its own) and the floorplan check,
 and ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels from synthesis to GDS, both ECO stages
-included, with 4 threads and 8 in detailed routing. It runs
-`signoff run signoff/tse_station.toml` beside the top's layout stages and
-`signoff run signoff/tse.toml` once both are done, then the project's own
-checks and `make handoff`, and ends with the steps that failed. It is not
-part of CI. The own checks are:
+of 1.0 included, with 4 threads and 8 in detailed routing, then the 1.1
+ECO on the routed 1.0 top. It runs `signoff run` on `tse_station`, on `tse`
+(the 1.0 layout) and on `tse_eco` (the 1.1 layout), and the project's own
+checks, the scan shift, the four-state run and `make handoff` on the 1.1
+layout. Steps that do not wait for one another run side by side, at most
+three at once (the partition's sign-off and scan probe beside the top's
+layout, the 1.0 top's sign-off beside the ECO), and each top-level
+sign-off waits for the partition's verdict. Every step's log and verdict
+lands in `build/logs/signoff/`, and the run ends with its wall time and the
+steps that failed. It is not part of CI.
+
+| layout | make targets |
+|---|---|
+| 1.0 | `final-station`, `final-top` (and their stages), `signoff-station`, `signoff-top`; `make TOP_LAYOUT=build/tse checks handoff scan-shift-final` reads the 1.0 top |
+| 1.1 | `eco-copy` (the patched copy), `synth-eco`, `eco-function` (the ECO stage on `build/tse/6_final.odb`), `final-eco`, `signoff-eco`, `checks-eco`, `scan-shift-eco`, `four-state-eco`, `handoff` (which reads the 1.1 layout unless `TOP_LAYOUT` says otherwise), `bench-eco` and `bench-eco-fault` (the new case on the 1.0 RTL, which must fail) |
+
+The own checks are:
 
 | target | what it measures |
 |---|---|
