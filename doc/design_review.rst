@@ -400,16 +400,23 @@ Closure
      - *Top: taller track-builder region, routed*: +9.9 ps against +2.3 ps
        extracted, 12 router iterations against 9; not taken in this round
    * - C9
-     - Found by reading the RTL, not run: if ``presetn`` falls during a table
-       access and a new request arrives before that access ends, the
-       sequencer waits for the request to drop while the APB side waits for
-       the acknowledge. At the specified 10 ns pclk and four-period
-       ``presetn`` minimum the access ends first, so it cannot happen; at a
-       2 ns pclk it could.
-     - minor
-     - None in this release, since the specified clocks exclude it. The
-       bench runs every ``presetn`` case at 10 ns.
-     - the ``apb_reset`` and ``both_resets`` cases at the specified pclk
+     - Found by reading the RTL, then run: if ``presetn`` falls during a
+       table access and the APB master starts a new access at the first
+       ``pclk`` edge that accepts one, the sequencer finishes the old access
+       with its acknowledge dropped and waits in RELEASE for the request to
+       fall, while the APB side waits for the acknowledge. At a 2 ns
+       ``pclk`` the bench run ``apb_reset_table`` hangs so on 1.0 at offsets
+       1 and 2 of a table read and of a table write (*Release 1.1:
+       functional ECO*, daf8c06); at the specified 10 ns the old access
+       ends first.
+     - medium
+     - Release 1.1: in RELEASE an aborted access returns to IDLE at once
+       (``eco/rtl.patch``), made as a functional ECO on the routed 1.0 top.
+       The specification of 1.1 states the reset lengths for any clock
+       ratio (``eco/doc.patch``).
+     - ``apb_reset_table`` at 2 ns and 10 ns in the 1.1 bench
+       (``eco/bench.patch``): fails on 1.0 (``make bench-eco-fault``),
+       passes on 1.1 (``signoff run signoff/tse_eco.toml``)
    * - C10
      - On the closure rehearsal sign-off read shift-mode hold from
        ``presetn`` to ``u_apb_reset/hold1_n`` at -7.3 ps at FF and -0.2 ps
