@@ -340,3 +340,25 @@ without taps. The commit is the one whose files made the run.
      - 5,598 / 4,472 (spine)
      - db1d20a
      - closure_signoff.rst
+   * - 1.1 bench case on the 1.0 RTL
+     - tse
+     - bench: apb_reset_table at pclk 2 ns hangs (no pready after 2001 pclk cycles)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - daf8c06
+     - eco_1_1.rst
+   * - 1.1 bench, mutants and coverage
+     - tse_eco
+     - signoff --only lock,design,bench,mutants,coverage: 12 runs pass, 29 of 30 and 19 of 20 caught
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - daf8c06
+     - eco_1_1.rst

@@ -12,37 +12,46 @@ set module $::env(ECO_MODULE)
 # the change that eco_cones.tcl derived from the patched synthesis
 source $::env(CHANGE)
 
-# Worst setup and hold of one mode at each corner, a corner a session, on
-# the database and its extracted parasitics.
-proc mode_summary {database spef mode} {
-  global threads
-  set lines {}
-  foreach {corner code} {slow SS fast FF} {
-    set view [string map [list _SS.lib _$code.lib] $::env(STATION_LIB)]
-    set script [join [list \
-      "source flow/common/read_design.tcl" \
-      "source flow/tse/load.tcl" \
-      [list read_db $database] \
-      "suppress_message STA 1212" \
-      "foreach lib \[concat \[cell_liberty $corner\] \[macro_liberty\]\] { read_liberty \$lib }" \
-      [list read_liberty $view] \
-      [list read_spef $spef] \
-      "set ::clock_tree_built 1" \
-      [list set ::env(SDC) [string map [list .func. .$mode.] $::env(SDC)]] \
-      "read_top_constraints" \
-      "set_propagated_clock \[all_clocks\]" \
-      "puts \[format {summary setup wns %.1f ps, tns %.1f ps; hold wns %.1f ps, tns %.1f ps; endpoints failing setup %d, hold %d} \[worst_slack -max\] \[total_negative_slack -max\] \[worst_slack -min\] \[total_negative_slack -min\] \[sta::endpoint_violation_count max\] \[sta::endpoint_violation_count min\]\]"] "\n"]
-    set output [exec [info nameofexecutable] -exit -no_init -threads $threads << $script 2>@ stderr]
-    if {![regexp -line {^summary (.*)$} $output -> summary]} {
-      error "no timing summary of the $mode mode at the $corner corner"
+# Worst setup and hold of each mode at each corner, a session each, all
+# four side by side, on a database and its extracted parasitics.
+proc mode_summaries {database spef tag} {
+  global threads stem
+  set sessions {}
+  foreach mode {func shift} {
+    foreach {corner code} {slow SS fast FF} {
+      set view [string map [list _SS.lib _$code.lib] $::env(STATION_LIB)]
+      set script $stem.$tag.$mode.$corner.tcl
+      set channel [open $script w]
+      puts $channel [join [list \
+        "source flow/common/read_design.tcl" \
+        "source flow/tse/load.tcl" \
+        [list read_db $database] \
+        "suppress_message STA 1212" \
+        "foreach lib \[concat \[cell_liberty $corner\] \[macro_liberty\]\] { read_liberty \$lib }" \
+        [list read_liberty $view] \
+        [list read_spef $spef] \
+        "set ::clock_tree_built 1" \
+        [list set ::env(SDC) [string map [list .func. .$mode.] $::env(SDC)]] \
+        "read_top_constraints" \
+        "set_propagated_clock \[all_clocks\]" \
+        "puts \[format {summary setup wns %.1f ps, tns %.1f ps; hold wns %.1f ps, tns %.1f ps; endpoints failing setup %d, hold %d} \[worst_slack -max\] \[total_negative_slack -max\] \[worst_slack -min\] \[total_negative_slack -min\] \[sta::endpoint_violation_count max\] \[sta::endpoint_violation_count min\]\]"] "\n"]
+      close $channel
+      lappend sessions "$mode $corner" [open |[list [info nameofexecutable] -exit -no_init -threads 2 $script 2>@ stderr]]
     }
-    lappend lines "$mode $corner: $summary"
+  }
+  set lines {}
+  foreach {name channel} $sessions {
+    set output [read $channel]
+    close $channel
+    if {![regexp -line {^summary (.*)$} $output -> summary]} {
+      error "no timing summary of $name"
+    }
+    lappend lines "$name: $summary"
   }
   return $lines
 }
 
-set before [concat [mode_summary $::env(ROUTED) $::env(PARASITICS) func] \
-  [mode_summary $::env(ROUTED) $::env(PARASITICS) shift]]
+set before [mode_summaries $::env(ROUTED) $::env(PARASITICS) before]
 
 read_top_corners
 set_top_dont_use
@@ -340,8 +349,41 @@ proc free_sites_near {block snapshot} {
   }
 }
 
+# A new cell takes the region that it stands in, as in the top's other
+# stages. Only new cells are regrouped: the start database's filler in the
+# channels between the partitions lies outside the spine's rows, where the
+# routing ECO's regrouping would pull it in.
+proc regroup_new_cells {block snapshot} {
+  set cells [dict get $snapshot cells]
+  set regions {}
+  foreach group [$block getGroups] {
+    lappend regions $group [lindex [[$group getRegion] getBoundaries] 0]
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]]} {
+      continue
+    }
+    set y [lindex [$inst getLocation] 1]
+    set found "NULL"
+    foreach {group region} $regions {
+      if {$y >= [$region yMin] && $y < [$region yMax]} {
+        set found $group
+      }
+    }
+    set current [$inst getGroup]
+    if {$current ne $found} {
+      if {$current ne "NULL"} {
+        $current removeInst $inst
+      }
+      if {$found ne "NULL"} {
+        $found addInst $inst
+      }
+    }
+  }
+}
+
 set removed_fillers {}
-regroup_by_location
+regroup_new_cells $block $snapshot
 free_sites_near $block $snapshot
 set placed [legalize_changed $block $snapshot]
 
@@ -404,7 +446,7 @@ set new_after [new_logic_summary]
 foreach object $touched {
   $object setDoNotTouch 0
 }
-regroup_by_location
+regroup_new_cells $block $snapshot
 free_sites_near $block $snapshot
 set placed [legalize_changed $block $snapshot]
 check_placement -verbose -report_file_name $reports/eco_function_place_check.rpt
@@ -427,16 +469,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Only nets whose pins changed are routed again; route_in_session frees a
-# neighbour's nets only where a pin has no access left.
-set rerouted [destroy_changed_wires $block $snapshot $changes {}]
+# The nets whose pins changed are routed again, with the nets of the cells
+# that abut a new cell, as in the routing ECO: with its neighbours' old wires
+# kept, a pin beside a new cell can be left without access (DRT-1231, seen on
+# u_apb_slave's op_write_data[31] flop in the first trial of this stage).
+set neighbours [neighbour_cells $block [dict keys [dict get $changes changed]] 0.5]
+set rerouted [destroy_changed_wires $block $snapshot $changes {} $neighbours]
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/congestion_eco_function.rpt
 place_fillers $reports/eco_function_fill_check.rpt
 lassign [route_in_session $block $stem $::env(DATABASE) $reports/eco_function_drc.rpt $reports/eco_function_antenna.rpt] \
   violations antennas freed
 
 extract_in_session $::env(DATABASE) $stem.spef [list $::env(STATION_LIB)]
-set after [concat [mode_summary $::env(DATABASE) $stem.spef func] [mode_summary $::env(DATABASE) $stem.spef shift]]
+set after [mode_summaries $::env(DATABASE) $stem.spef after]
 lassign [added_area $block [dict get $changes added]] added_count added_area
 
 set channel [open $reports/eco_function.txt w]
@@ -470,7 +515,7 @@ foreach name [concat $moved $resized] {
   puts $channel "  $name"
 }
 puts $channel "nets removed [llength $removed_nets], added [dict size $new_nets]"
-puts $channel "nets routed again [llength $rerouted]; cells freed after the router stopped [llength $freed]"
+puts $channel "nets routed again [llength $rerouted], those of changed cells and of their [dict size $neighbours] neighbours; cells freed after the router stopped [llength $freed]"
 foreach name $rerouted {
   puts $channel "  $name"
 }

@@ -15,8 +15,12 @@ The picture is the routed top with each partition's own layout drawn in its
 four placements (`runs/closure_top.rst`): the partitions in mirrored
 pairs either side of the 40 um spine, their SRAM columns (dark grey) on the outer edges, their
 matchers in four shades of teal, lane pipelines in gold and candidate store
-in plum; in the spine the track builder (blue), the exchange (orange) at the
-north edge and the input bank (red) and APB (pink) at the south edge.
+in plum; in the spine the track builder (blue) with the match collection
+(green) beside it and the ranker (red) at its north end, the exchange
+(orange) and track output (grey) at the north edge, the sequencer (brown)
+across the spine between the rows, and the input bank (purple) and APB
+(pink) at the south edge. The colours follow the units' cell counts, as
+`scripts/layout_picture.py` prints them with each picture.
 
 **Status: signed off.** `make signoff` gave `SIGNOFF PASS` at both levels
 on the layouts of commit f2b6319 (`runs/closure_signoff.rst`):
