@@ -54,14 +54,19 @@ $(ECO_BUILD)/change.tcl: $(ECO_BUILD)/change.stamp | $(LIBERTY)
 	  BASE_CONES=$(ECO_BUILD)/cones_1.0.txt CHANGE=$@ $(OPENROAD_RUN) flow/tse/eco_cones.tcl,cones_1.1)
 	@grep -E '^ *(changed:|[0-9]+ of)' $(ECO_BUILD)/logs/cones_1.1.log
 
-# the change on the routed 1.0 top, then its final layout as for 1.0
+# The change on the routed 1.0 top, then its final layout as for 1.0.
+# Detailed routing of the few changed nets still walks the whole top, about
+# ten minutes an iteration on 8 threads, and only the 1.0 top's sign-off
+# runs beside it, so it takes 12 threads, pinned as the other stages'.
+ECO_ROUTE_THREADS := 12
+
 $(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/change.tcl $(TSE_BUILD)/6_final.odb FORCE
 	$(call stamp,$(ECO_BUILD)/change.tcl $(TSE_BUILD)/6_final.odb $(TSE_BUILD)/6_final.spef $(STATION_LIBS) \
-	  $(TSE_SDCS) flow/tse/eco_function.tcl $(ROUTING_TCL) $(TSE_STAGE_COMMON),$(ROUTE_THREADS))
+	  $(TSE_SDCS) flow/tse/eco_function.tcl $(ROUTING_TCL) $(TSE_STAGE_COMMON),$(ECO_ROUTE_THREADS))
 
 $(ECO_BUILD)/5_eco.odb: $(ECO_BUILD)/eco.stamp
 	$(call run_eco_stage,$(ECO_ENV) ROUTED=$(TSE_BUILD)/6_final.odb PARASITICS=$(TSE_BUILD)/6_final.spef \
-	  CHANGE=$(ECO_BUILD)/change.tcl DATABASE=$@ ROUTE_THREADS=$(ROUTE_THREADS) \
+	  CHANGE=$(ECO_BUILD)/change.tcl DATABASE=$@ ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
 	  $(OPENROAD_RUN) flow/tse/eco_function.tcl,5_eco)
 	@cat $(ECO_BUILD)/reports/eco_function.txt | grep -v '^    '
 

@@ -89,3 +89,60 @@ sources of the new cones        21 (6 register outputs, 2 boundary nets, 13 nets
 The words only choose what to change. Sign-off's equivalence check proves
 the final netlist against the patched synthesis, and its RTL check against
 the patched RTL.
+
+The ECO stage, first trials
+---------------------------
+
+The stage was tried on a development build of the 1.0 layout on this
+machine: the 1.0 scripts as committed, but 8 threads and 14 in detailed
+routing, and with both 1.0 ECO stages left out (each routed database was
+taken as its ECO's output), to have a routed top within the session. Its
+top therefore keeps the shift-mode hold misses that the 1.0 top ECO mends
+(-65 ps at SS on four endpoints), and its figures are not those of a
+release. The stage then ran by hand with make's environment, 4 threads and
+8 in detailed routing.
+
+The first trial stopped in legalization with cells over filler
+(DPL-0033). The routing ECO's regrouping, which this stage had borrowed,
+pulls every movable cell outside the spine's rows into them, and with the
+start database's filler in place that moved 45 filler cells of the channels
+between the partitions onto the spine's edge cells. Only the new cells are
+regrouped now (29fcf82).
+
+The second trial ran through. Its detailed routing stopped once on a pin
+without access beside a new cell::
+
+    [ERROR DRT-1231] Pin u_apb_slave/op_write_data\[31\]$_SDFF_PN0_/SE does not have access point
+
+and its second attempt, with the nets of 11 cells around that pin freed,
+routed with 0 violations in five iterations (453, 185, 172, 1, 0), about
+25 minutes in all with 16 GB. Since 29fcf82 the nets of every cell that
+abuts a new cell are routed again from the start, as in the routing ECO,
+and detailed routing takes 12 threads. The stage's report
+(``build/tse_eco/reports/eco_function.txt``)::
+
+    change in u_cfg_sequencer, from change.tcl: 3 endpoints, 15 cells in their cones
+    placed, on estimates for the new nets, before repair: through the new logic:
+      setup 309.7 ps at the slow corner, hold 95.0 ps slow and 35.8 ps fast
+    cells added 15 (1.41 um2), of them 15 from the patched synthesis and 0 by repair
+    cells removed 9
+    filler and decap cells removed around the legalized cells 738, the gaps filled again
+    cells of the start database moved 0, resized 0; cells legalized 15
+    nets removed 9, added 15
+    nets routed again 41; cells freed after the router stopped 11
+    detailed route: 0 violations, 0 antenna violations
+
+=========== ==================================== ====================================
+Mode,       before (routed 1.0 top)              after (5_eco.odb)
+corner
+=========== ==================================== ====================================
+func SS     setup +8.0 ps, hold +18.6 ps         setup +8.0 ps, hold +20.0 ps
+func FF     setup +150.7 ps, hold +3.3 ps        setup +150.7 ps, hold +3.3 ps
+shift SS    hold -65.3 ps (4 endpoints)          hold -65.1 ps (4 endpoints)
+shift FF    hold -41.8 ps (4 endpoints)          hold -41.7 ps (4 endpoints)
+=========== ==================================== ====================================
+
+The paths through the new logic keep hundreds of ps of setup and 35 ps of
+hold at FF, so no repair was needed, and the top's worst paths did not
+move. The shift-mode misses are the development build's, from before the
+1.0 top ECO.

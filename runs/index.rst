@@ -362,3 +362,14 @@ without taps. The commit is the one whose files made the run.
      - --
      - daf8c06
      - eco_1_1.rst
+   * - 1.1 ECO stage, development trials
+     - tse_eco
+     - ECO on a development build of the 1.0 top (1.0 ECOs left out): 15 cells added, 9 removed, 0 moved, 41 nets routed again
+     - +8.0
+     - 0
+     - +3.3 (FF, func)
+     - 0
+     - 0
+     - +1.41 (added)
+     - 29fcf82
+     - eco_1_1.rst

@@ -312,8 +312,10 @@ foreach name [dict keys $new_cells] {
 }
 
 # Filler and decap cells come out only around the cells to be legalized,
-# 10 um to each side and two rows above and below, and the gaps are filled
-# again before routing. Every other cell stays where it is.
+# 3 um to each side and one row above and below, and the gaps are filled
+# again before routing. Every other cell stays where it is. In the first
+# trial 10 um and two rows freed 738 filler cells for 15 new ones, which
+# then moved at most 0.5 um.
 proc filler_cell {inst} {
   set master [$inst getMaster]
   return [expr {[$master isFiller] || [regexp {^(FILLER|DECAP)} [$master getName]]}]
@@ -322,13 +324,13 @@ proc filler_cell {inst} {
 proc free_sites_near {block snapshot} {
   global removed_fillers
   set cells [dict get $snapshot cells]
-  set reach [dbu 10.0]
+  set reach [dbu 3.0]
   set boxes {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
       set box [$inst getBBox]
-      set rows [expr {2 * [$box getDY]}]
+      set rows [$box getDY]
       lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $rows}] \
         [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $rows}]]
     }

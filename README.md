@@ -183,7 +183,7 @@ and ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels from synthesis to GDS, both ECO stages
 of 1.0 included, with 4 threads and 8 in detailed routing, then the 1.1
-ECO on the routed 1.0 top. It runs `signoff run` on `tse_station`, on `tse`
+ECO on the routed 1.0 top (12 threads in its detailed routing). It runs `signoff run` on `tse_station`, on `tse`
 (the 1.0 layout) and on `tse_eco` (the 1.1 layout), and the project's own
 checks, the scan shift, the four-state run and `make handoff` on the 1.1
 layout. Steps that do not wait for one another run side by side, at most
