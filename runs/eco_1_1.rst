@@ -146,3 +146,42 @@ The paths through the new logic keep hundreds of ps of setup and 35 ps of
 hold at FF, so no repair was needed, and the top's worst paths did not
 move. The shift-mode misses are the development build's, from before the
 1.0 top ECO.
+
+Sign-off of the trial
+---------------------
+
+``signoff run signoff/tse_eco.toml`` ran on the trial's final layout in
+parts (``--only``), since the development build's partition had no
+sign-off run and its top keeps the shift-mode misses above:
+
+============== ======== ====================================================
+Check          Verdict  Items
+============== ======== ====================================================
+equiv          PASS     6 of 6 (19 s): the final netlist against the patched synthesis
+rtl            PASS     6 of 6 (292 s): against the patched RTL
+frozen         PASS     7 of 7: ports, pins, pin order, outline, clock tree
+                        unchanged; placement with the 9 removed cells excepted
+structure      PASS     7 of 7
+placement      PASS     4 of 4 (check_placement clean)
+routing        PASS     router violations 0
+goals          PASS     the ECO's five (below); the bench and die goals need a
+                        whole run
+============== ======== ====================================================
+
+Sign-off's figures: cells_added 15, cells_removed 9, cells_moved 0,
+cells_resized 0, nets_rerouted 217. The ECO's goals in
+``signoff/tse_eco.toml`` come from the change: at most 18 cells added (the
+15 of the three new cones and a repair buffer for each changed endpoint), at
+most 9 removed (the old cones' cells, which feed nothing else), none of the
+kept cells moved or resized (they are locked, and repair may touch only new
+cells), and at most 300 nets routed again (the change's own 41 and the nets
+of the cells that abut a new cell, which the router also rips up as it
+mends; the trial's 217 include the 11 cells freed after DRT-1231). The
+removed cells are named in ``[frozen] except``, as the 1.0 synthesis named
+them.
+
+Not run on the trial: the bench, mutants and coverage on the copy's netlist
+(``gatesim``), crossings, timing at sign-off, power, IR drop, DRC and LVS,
+and the project's own checks. They belong to the release run, one
+``make signoff`` from a clean checkout of the release commit, which has not
+been made: release 1.1 is not signed off.

@@ -60,9 +60,20 @@ layout. The 1.1 bench and specification rows are `eco/bench.patch` and
 `eco/doc.patch`; make applies all three to a copy in `build/tse_eco/src/`.
 The ECO stage, its figures and its sign-off are in `runs/eco_1_1.rst`.
 
+**Release 1.1 is not signed off yet.** Its release run, one `make signoff`
+from a clean checkout of its commit, has not been made. On a development
+build of the 1.0 top (1.0's scripts with more threads and both 1.0 ECO
+stages left out) the ECO stage changed three register inputs of
+`u_cfg_sequencer`: 15 cells added, 9 removed, none of the kept cells moved
+or resized, 0 router violations, and the top's worst setup (+8.0 ps at SS)
+and functional hold (+3.3 ps at FF) unchanged. There `signoff run
+signoff/tse_eco.toml` passed equiv, rtl, frozen, structure, placement,
+routing and the ECO's own goals, run in parts (commit f4e292d). The 1.0
+figures below stand for release 1.0.
+
 ## Targets
 
-Figures are from the closing `make signoff` of f2b6319
+These are release 1.0's. Figures are from the closing `make signoff` of f2b6319
 (`runs/closure_signoff.rst`): sign-off's own figures, and the project's
 checks (`make checks`) on the same layouts. The slow corner is SS (0.63 V,
 100 C) with maximum RC, the fast one FF with minimum RC, both with 5%
@@ -94,6 +105,14 @@ of each in its SRAMs.
 ## Open items
 
 Nothing stands in `signoff/pending`. What is open besides:
+
+- Release 1.1 has no release run yet: `make signoff` from a clean checkout
+  of its commit, then `signoff run --release` on `tse_station`, `tse` and
+  `tse_eco`, and its row in `runs/signoff.csv`. The ECO stage has run only on
+  a development build of the 1.0 top. The clean 1.0 run took 378 minutes
+  step after step; with the ECO and its sign-off the release run is
+  expected near six hours even with its steps side by side, and its wall
+  time has not been measured.
 
 - Sign-off's mutant draw leaves survivors at both levels, and its mutant
   checks pass (`runs/mutants.rst`, `runs/closure_signoff.rst`): at the top
