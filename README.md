@@ -109,10 +109,11 @@ Nothing stands in `signoff/pending`. What is open besides:
 - Release 1.1 has no release run yet: `make signoff` from a clean checkout
   of its commit, then `signoff run --release` on `tse_station`, `tse` and
   `tse_eco`, and its row in `runs/signoff.csv`. The ECO stage has run only on
-  a development build of the 1.0 top. The clean 1.0 run took 378 minutes
-  step after step; with the ECO and its sign-off the release run is
-  expected near six hours even with its steps side by side, and its wall
-  time has not been measured.
+  a development build of the 1.0 top. The two detailed routings of 1.0
+  alone took 64 and 76 minutes and its top ECO 37 in the closing run
+  (`runs/closure_signoff.rst`), so the release run is expected near six
+  hours even with its steps side by side; its wall time has not been
+  measured.
 
 - Sign-off's mutant draw leaves survivors at both levels, and its mutant
   checks pass (`runs/mutants.rst`, `runs/closure_signoff.rst`): at the top
