@@ -95,9 +95,14 @@ $(ECO_BUILD)/handoff/tse.lef: $(ECO_BUILD)/handoff/tse_SS.lib ;
 
 handoff-eco: $(foreach corner,SS TT FF,$(ECO_BUILD)/handoff/tse_$(corner).lib) $(ECO_BUILD)/handoff/tse.lef
 
-# sign-off of the ECO; it reads the partition's verdict as the top does
+# Sign-off of the ECO; it reads the partition's verdict as the top does.
+# Until runs/signoff.csv holds the 1.1 layout's figures, the first run
+# records them (its record check is then not compared), and they are
+# committed from that run.
+ECO_RECORD = $(if $(shell grep -s '^tse_eco,' runs/signoff.csv),,--record)
+
 signoff-eco: $(SRAM_POWER_VIEWS) $(ECO_DESIGN) $(ECO_BUILD)/1_synth.v
-	$(SIGNOFF) run signoff/tse_eco.toml
+	$(SIGNOFF) run signoff/tse_eco.toml $(ECO_RECORD)
 
 # The bench on the patched copy, and the new reset case on the 1.0 RTL,
 # where it must fail: the handshake waits in RELEASE.

@@ -108,7 +108,9 @@ Nothing stands in `signoff/pending`. What is open besides:
 
 - Release 1.1 has no release run yet: `make signoff` from a clean checkout
   of its commit, then `signoff run --release` on `tse_station`, `tse` and
-  `tse_eco`, and its row in `runs/signoff.csv`. The ECO stage has run only on
+  `tse_eco`. `runs/signoff.csv` has no figures of the 1.1 layout yet, so
+  that run's sign-off of `tse_eco` records them (`--record`, whose record
+  check then compares nothing), and they are committed from it. The ECO stage has run only on
   a development build of the 1.0 top. The two detailed routings of 1.0
   alone took 64 and 76 minutes and its top ECO 37 in the closing run
   (`runs/closure_signoff.rst`), so the release run is expected near six
