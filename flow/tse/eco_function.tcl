@@ -472,9 +472,12 @@ foreach inst [$block getInsts] {
 }
 
 # The nets whose pins changed are routed again, with the nets of the cells
-# that abut a new cell, as in the routing ECO: with its neighbours' old wires
-# kept, a pin beside a new cell can be left without access (DRT-1231, seen on
-# u_apb_slave's op_write_data[31] flop in the first trial of this stage).
+# that abut a new cell, as in the routing ECO, where a pin beside a changed
+# cell was left without access (DRT-1231). A pin far from the change can
+# lose access too where the rerouted nets pass: in the trials of this stage
+# u_apb_slave's op_write_data[31] flop, 108 um from the nearest new cell
+# under the new wires of core_request and core_ack, stopped the router once,
+# and route_in_session freed its neighbours' nets and routed again.
 set neighbours [neighbour_cells $block [dict keys [dict get $changes changed]] 0.5]
 set rerouted [destroy_changed_wires $block $snapshot $changes {} $neighbours]
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/congestion_eco_function.rpt
