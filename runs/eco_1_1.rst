@@ -110,15 +110,20 @@ between the partitions onto the spine's edge cells. Only the new cells are
 regrouped now (29fcf82).
 
 The second trial ran through. Its detailed routing stopped once on a pin
-without access beside a new cell::
+without access::
 
     [ERROR DRT-1231] Pin u_apb_slave/op_write_data\[31\]$_SDFF_PN0_/SE does not have access point
 
-and its second attempt, with the nets of 11 cells around that pin freed,
-routed with 0 violations in five iterations (453, 185, 172, 1, 0), about
-25 minutes in all with 16 GB. Since 29fcf82 the nets of every cell that
-abuts a new cell are routed again from the start, as in the routing ECO,
-and detailed routing takes 12 threads. The stage's report
+The flop lies at the south edge, 108 um from the nearest new cell, where the
+rerouted ``core_request`` and ``core_ack`` pass. The second attempt, with
+the nets of 11 cells around that pin freed, routed with 0 violations in five
+iterations (453, 185, 172, 1, 0), about 25 minutes in all with 16 GB. Two
+more trials, with the nets of every cell that abuts a new cell routed again
+from the start (29fcf82), filler freed only 3 um and one row around the new
+cells (f4e292d), 12 threads, and in the last the gaps filled with plain
+filler alone, stopped at the same pin, so the retry stays the cure and the
+stage keeps the routing ECO's filler. Those two trials were stopped in
+their retry to save time. The second trial's report
 (``build/tse_eco/reports/eco_function.txt``)::
 
     change in u_cfg_sequencer, from change.tcl: 3 endpoints, 15 cells in their cones
@@ -166,6 +171,9 @@ placement      PASS     4 of 4 (check_placement clean)
 routing        PASS     router violations 0
 goals          PASS     the ECO's five (below); the bench and die goals need a
                         whole run
+drc            PASS     3 of 3 (1,717 s, on 154 of the die's 770 windows)
+lvs            PASS     7 of 7 (metal and vias traced to the cells' pins)
+antenna        N/A      the kit has no antenna rules
 ============== ======== ====================================================
 
 Sign-off's figures: cells_added 15, cells_removed 9, cells_moved 0,
@@ -180,8 +188,8 @@ mends; the trial's 217 include the 11 cells freed after DRT-1231). The
 removed cells are named in ``[frozen] except``, as the 1.0 synthesis named
 them.
 
-Not run on the trial: the bench, mutants and coverage on the copy's netlist
-(``gatesim``), crossings, timing at sign-off, power, IR drop, DRC and LVS,
-and the project's own checks. They belong to the release run, one
+Not run on the trial: the bench on the netlists (``gatesim``), crossings,
+timing at sign-off, power, IR drop, and the project's own checks (the
+four-state run passed on the patched RTL, ``make four-state-eco``). They belong to the release run, one
 ``make signoff`` from a clean checkout of the release commit, which has not
 been made: release 1.1 is not signed off.

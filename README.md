@@ -68,7 +68,7 @@ stages left out) the ECO stage changed three register inputs of
 or resized, 0 router violations, and the top's worst setup (+8.0 ps at SS)
 and functional hold (+3.3 ps at FF) unchanged. There `signoff run
 signoff/tse_eco.toml` passed equiv, rtl, frozen, structure, placement,
-routing and the ECO's own goals, run in parts (commit f4e292d). The 1.0
+routing, DRC, LVS and the ECO's own goals, run in parts (commit f4e292d). The 1.0
 figures below stand for release 1.0.
 
 ## Targets
