@@ -109,7 +109,9 @@ start database's filler in place that moved 45 filler cells of the channels
 between the partitions onto the spine's edge cells. Only the new cells are
 regrouped now (29fcf82).
 
-The second trial ran through. Its detailed routing stopped once on a pin
+The second trial ran the stage of 29fcf82 as it stood before that commit
+added the neighbours' nets and 12 routing threads, and it ran through. Its
+detailed routing stopped once on a pin
 without access::
 
     [ERROR DRT-1231] Pin u_apb_slave/op_write_data\[31\]$_SDFF_PN0_/SE does not have access point
