@@ -193,5 +193,61 @@ them.
 Not run on the trial: the bench on the netlists (``gatesim``), crossings,
 timing at sign-off, power, IR drop, and the project's own checks (the
 four-state run passed on the patched RTL, ``make four-state-eco``). They belong to the release run, one
-``make signoff`` from a clean checkout of the release commit, which has not
-been made: release 1.1 is not signed off.
+``make signoff`` from a clean checkout of the release commit.
+
+First release run, stopped
+--------------------------
+
+``make signoff`` ran in a fresh clone of commit 4271be1 with an empty build
+folder and an empty home, at the Makefile's 4 threads and 8 in detailed
+routing, three steps at once. It was stopped 5 h 40 min in, with the 1.0
+top's ECO stage still in detailed routing, because it could not end in the
+time that was left: release 1.1 is not signed off. Its steps as far as they
+went::
+
+    signoff: libraries passed, 0 min, ended 11:04
+    signoff: eco-copy passed, 0 min, ended 11:04
+    signoff: four-state-eco passed, 0 min, ended 11:05
+    signoff: final-station passed, 149 min, ended 13:34
+    signoff: scan-shift-probe passed, 5 min, ended 13:39
+    signoff: signoff-station passed, 10 min, ended 13:44
+
+``signoff-station`` gave ``SIGNOFF PASS tse_station: 29 passed``, its record
+check 17 of 17 within 2% of ``runs/signoff.csv``, and ``signoff run
+signoff/tse_station.toml --release`` in the same clone, beside the top's
+layout (4 cores, 25 minutes), gave ``SIGNOFF PASS tse_station: 29 passed``.
+
+====================================== ================== ==================
+Figure                                 this run (4271be1) closing run (f2b6319)
+====================================== ================== ==================
+partition: router iterations           8 (28,097 to 0)    8 (27,672 to 0)
+partition: detailed routing            88 min, 16.9 GB    64 min, 17.2 GB
+partition: ECO hold buffers            30, 0 violations   --
+partition: setup SS / hold FF          +12.1 / +11.5 ps   +14.1 / +10.6 ps
+top: clock tree stage                  34 min             --
+top: clock tree setup SS / hold FF     +19.9 / +5.1 ps    --
+top: global route, repaired, setup SS  +28.8 ps           --
+top: router iterations                 9 (36,974 to 0)    9 (37,126 to 0)
+top: detailed routing                  95.5 min, 19.2 GB  76 min, 28.2 GB
+top: ECO, repair                       78 slew buffers,   --
+                                       106 hold buffers
+top: ECO's detailed routing            over 11 min in its --
+                                       first iteration
+                                       (21,105 markers)
+====================================== ================== ==================
+
+Detailed routing ran 1.25 to 1.4 times as long as in the closing run, at
+the same thread counts, and the partition's flow alone took 149 minutes.
+At these rates the run needs about eight hours: the partition 2.5 h, the
+top's flow about 4 h (clock tree 34 min, routing 105 min, its ECO some
+60 min), then the 1.1 ECO stage and ``tse_eco``'s sign-off, which wait for
+the routed top, about 1.5 h. The ``make signoff in about six hours`` target
+is therefore missed on this machine with these thread counts; the steps
+that ran side by side (the partition's sign-off and scan probe beside the
+top's synthesis, placement and clock tree) saved 15 minutes, but the
+routed levels follow one another by dependency.
+
+Not reached: the 1.0 top's final stage and sign-off, the 1.1 ECO stage on
+the rebuilt 1.0 top, ``tse_eco``'s sign-off, the own checks, scan shift and
+hand-off on the 1.1 layout, and ``signoff run --release`` for ``tse`` and
+``tse_eco``.

@@ -373,3 +373,14 @@ without taps. The commit is the one whose files made the run.
      - +1.41 (added)
      - 29fcf82
      - eco_1_1.rst
+   * - 1.1 release run, first (stopped)
+     - both
+     - make signoff from a fresh clone: partition final, SIGNOFF PASS 29 passed, --release PASS; top stopped in its 1.0 ECO's detailed routing
+     - +12.1 (partition)
+     - 0
+     - +11.5 (FF, partition)
+     - 0
+     - 0
+     - 5,598 (partition)
+     - 4271be1
+     - eco_1_1.rst

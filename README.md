@@ -60,8 +60,9 @@ layout. The 1.1 bench and specification rows are `eco/bench.patch` and
 `eco/doc.patch`; make applies all three to a copy in `build/tse_eco/src/`.
 The ECO stage, its figures and its sign-off are in `runs/eco_1_1.rst`.
 
-**Release 1.1 is not signed off yet.** Its release run, one `make signoff`
-from a clean checkout of its commit, has not been made. On a development
+**Release 1.1 is not signed off yet.** Its first release run, one `make
+signoff` from a clean checkout of 4271be1, was stopped in the 1.0 top's ECO
+stage after the partition had signed off (see Open items). On a development
 build of the 1.0 top (1.0's scripts with more threads and both 1.0 ECO
 stages left out) the ECO stage changed three register inputs of
 `u_cfg_sequencer`: 15 cells added, 9 removed, none of the kept cells moved
@@ -110,12 +111,15 @@ Nothing stands in `signoff/pending`. What is open besides:
   of its commit, then `signoff run --release` on `tse_station`, `tse` and
   `tse_eco`. `runs/signoff.csv` has no figures of the 1.1 layout yet, so
   that run's sign-off of `tse_eco` records them (`--record`, whose record
-  check then compares nothing), and they are committed from it. The ECO stage has run only on
-  a development build of the 1.0 top. The two detailed routings of 1.0
-  alone took 64 and 76 minutes and its top ECO 37 in the closing run
-  (`runs/closure_signoff.rst`), so the release run is expected near six
-  hours even with its steps side by side; its wall time has not been
-  measured.
+  check then compares nothing), and they are committed from it. The first
+  release run, in a fresh clone of 4271be1, was stopped after 5 h 40 min
+  in the 1.0 top's ECO stage (`runs/eco_1_1.rst`): the partition passed
+  `signoff-station` and `signoff run --release` (`SIGNOFF PASS
+  tse_station: 29 passed` in both), but detailed routing ran 1.25 to 1.4
+  times as long as in the closing run at the same thread counts (88 and
+  95.5 minutes for the two levels), so the whole run needs about eight
+  hours here and misses the six-hour target. The ECO stage has run only on
+  a development build of the 1.0 top.
 
 - Sign-off's mutant draw leaves survivors at both levels, and its mutant
   checks pass (`runs/mutants.rst`, `runs/closure_signoff.rst`): at the top
