@@ -107,7 +107,11 @@ place-station: $(STATION)/4_place.odb
 
 # clock tree, routing and the final layout
 # Detailed routing alone runs on more threads, pinned so that runs repeat.
-ROUTE_THREADS := 8
+# At 8 and at 14 threads the router gave the same layouts (the partition's
+# final DEF and netlist byte for byte, the top's routed database byte for
+# byte, runs/eco_1_1.rst) in about two thirds of the time at 14; no other
+# stage runs beside a level's routing in make signoff.
+ROUTE_THREADS := 14
 STATION_ABSTRACT := $(STATION)/abstract
 
 $(STATION)/cts.stamp: $(STATION)/4_place.odb FORCE
@@ -285,10 +289,18 @@ ci:
 # Every level from a clean checkout to GDS, the 1.1 ECO included, the
 # sign-off command on each, and the project's own checks on the 1.1 layout.
 # Steps run side by side where they do not wait for one another, at most
-# SIGNOFF_JOBS at once, and each runs even when an earlier one failed; the
+# SIGNOFF_JOBS at once. A step runs only when every step it waits for
+# passed; otherwise it is counted as failed without running, since its own
+# make would build the failed step's files again, beside any other step
+# that waits for them (two copies of the 1.1 ECO stage once wrote the same
+# files that way). Independent steps still run after a failure, and the
 # summary names the failures. The sign-off runs of the top and of the ECO
 # read the partition's verdict, so they wait for it.
 SIGNOFF_JOBS := 3
+# Flags for the three sign-off runs (signoff-station, signoff-top,
+# signoff-eco): a release run gives SIGNOFF_FLAGS=--release, so that one run
+# judges every level against the release bars.
+SIGNOFF_FLAGS :=
 SIGNOFF_LOGS := $(BUILD)/logs/signoff
 SIGNOFF_STEPS := libraries eco-copy final-station scan-shift-probe signoff-station final-top check-bump-sources \
   signoff-top final-eco signoff-eco checks-eco handoff scan-shift-eco four-state-eco
@@ -306,16 +318,21 @@ signoff-step-four-state-eco: signoff-step-eco-copy
 .PHONY: $(SIGNOFF_STEPS:%=signoff-step-%)
 $(SIGNOFF_STEPS:%=signoff-step-%):
 	@begun=$$(date +%s); \
-	if $(MAKE) -j1 --no-print-directory $(@:signoff-step-%=%) > $(SIGNOFF_LOGS)/$(@:signoff-step-%=%).log 2>&1; then \
+	unmet=$$(for step in $(^:signoff-step-%=%); do \
+	  grep -qs ' passed,' $(SIGNOFF_LOGS)/$$step.result || echo -n " $$step"; done); \
+	if [ -n "$$unmet" ]; then \
+	  echo "not run: waits for$$unmet, which did not pass" > $(SIGNOFF_LOGS)/$(@:signoff-step-%=%).log; \
+	  result="FAILED, not run (waits for$$unmet)"; \
+	elif $(MAKE) -j1 --no-print-directory $(@:signoff-step-%=%) > $(SIGNOFF_LOGS)/$(@:signoff-step-%=%).log 2>&1; then \
 	  result=passed; else result=FAILED; fi; \
 	echo "signoff: $(@:signoff-step-%=%) $$result, $$(( ($$(date +%s) - begun) / 60 )) min, ended $$(date -u +%H:%M)" \
 	  | tee $(SIGNOFF_LOGS)/$(@:signoff-step-%=%).result
 
 signoff-station: $(SRAM_POWER_VIEWS)
-	$(SIGNOFF) run signoff/tse_station.toml
+	$(SIGNOFF) run signoff/tse_station.toml $(SIGNOFF_FLAGS)
 
 signoff-top: $(SRAM_POWER_VIEWS)
-	$(SIGNOFF) run signoff/tse.toml
+	$(SIGNOFF) run signoff/tse.toml $(SIGNOFF_FLAGS)
 
 scan-shift-final:
 	$(MAKE) --no-print-directory SCAN_TOP_DATABASE=$(TOP_DATABASE) scan-shift-top

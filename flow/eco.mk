@@ -58,6 +58,9 @@ $(ECO_BUILD)/change.tcl: $(ECO_BUILD)/change.stamp | $(LIBERTY)
 # Detailed routing of the few changed nets still walks the whole top, about
 # ten minutes an iteration on 8 threads, and only the 1.0 top's sign-off
 # runs beside it, so it takes 12 threads, pinned as the other stages'.
+# Its router held 19.7 GB at its peak and the top's sign-off about
+# 13 GB: a second sign-off run of the top beside them once exhausted the
+# machine's 47 GB and the router was killed (runs/eco_1_1.rst).
 ECO_ROUTE_THREADS := 12
 
 $(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/change.tcl $(TSE_BUILD)/6_final.odb FORCE
@@ -102,7 +105,7 @@ handoff-eco: $(foreach corner,SS TT FF,$(ECO_BUILD)/handoff/tse_$(corner).lib) $
 ECO_RECORD = $(if $(shell grep -s '^tse_eco,' runs/signoff.csv),,--record)
 
 signoff-eco: $(SRAM_POWER_VIEWS) $(ECO_DESIGN) $(ECO_BUILD)/1_synth.v
-	$(SIGNOFF) run signoff/tse_eco.toml $(ECO_RECORD)
+	$(SIGNOFF) run signoff/tse_eco.toml $(ECO_RECORD) $(SIGNOFF_FLAGS)
 
 # The bench on the patched copy, and the new reset case on the 1.0 RTL,
 # where it must fail: the handshake waits in RELEASE.
