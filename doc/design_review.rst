@@ -416,7 +416,11 @@ Closure
        ratio (``eco/doc.patch``).
      - ``apb_reset_table`` at 2 ns and 10 ns in the 1.1 bench
        (``eco/bench.patch``): fails on 1.0 (``make bench-eco-fault``),
-       passes on 1.1 (``signoff run signoff/tse_eco.toml``)
+       passes on 1.1 (``signoff run signoff/tse_eco.toml``). The ECO stage
+       on the 1.0 top rebuilt by the second release run (a6c037f), run alone
+       after that run failed in it: ``SIGNOFF PASS tse_eco: 30
+       passed`` (*Release 1.1: functional ECO*). No release run has passed
+       yet.
    * - C10
      - On the closure rehearsal sign-off read shift-mode hold from
        ``presetn`` to ``u_apb_reset/hold1_n`` at -7.3 ps at FF and -0.2 ps

@@ -251,3 +251,161 @@ Not reached: the 1.0 top's final stage and sign-off, the 1.1 ECO stage on
 the rebuilt 1.0 top, ``tse_eco``'s sign-off, the own checks, scan shift and
 hand-off on the 1.1 layout, and ``signoff run --release`` for ``tse`` and
 ``tse_eco``.
+
+Second release run, failed in the 1.1 ECO stage
+-----------------------------------------------
+
+``make signoff ROUTE_THREADS=14`` ran in a fresh clone of commit a6c037f
+(whose flow, design and sign-off files are those of 4271be1) with an empty
+build folder and an empty home: the Makefile's 4 threads, 14 in the
+detailed routing of both levels (routing and ECO stages), 12 in the 1.1 ECO
+stage's, three steps at once. Beside it, outside make, ``signoff run
+--release`` ran on each level once its layout was final. Its steps::
+
+    signoff: libraries passed, 0 min, ended 17:05
+    signoff: eco-copy passed, 0 min, ended 17:05
+    signoff: four-state-eco passed, 0 min, ended 17:05
+    signoff: final-station passed, 100 min, ended 18:45
+    signoff: scan-shift-probe passed, 5 min, ended 18:51
+    signoff: signoff-station passed, 10 min, ended 18:56
+    signoff: final-top passed, 138 min, ended 21:04
+    signoff: check-bump-sources passed, 0 min, ended 21:04
+    signoff: final-eco FAILED, 11 min, ended 21:16
+    signoff: signoff-eco FAILED, 11 min, ended 21:27
+
+The routing threads changed the run time and not the layout. The
+partition's router reported the same violation count in each of its eight
+iterations as the first release run at 8 threads (28,097 to 0), and its
+final DEF and netlist are byte-identical to that run's. The top's clock
+tree stage log is the same line for line apart from run times and thread
+counts, and its routed database
+(``5_2_route.odb``) is byte-identical to the first run's, with the same
+nine iterations (36,974 to 0).
+
+======================================== ============ ============
+Figure                                   8 threads    14 threads
+                                         (4271be1)    (a6c037f)
+======================================== ============ ============
+partition: final-station step            149 min      100 min
+partition: detailed routing              88 min       59 min
+partition: peak memory of the router     16.9 GB      19.2 GB
+top: clock tree stage                    34 min       31 min
+top: detailed routing                    95.5 min     48 min
+top: peak memory of the router           19.2 GB      21.3 GB
+top: 1.0 ECO's detailed routing          not ended    32.7 min, 9
+                                                      iterations
+                                                      (21,105 to 0)
+======================================== ============ ============
+
+The partition signed off as in the first run: ``SIGNOFF PASS tse_station:
+29 passed`` (setup +12.1 ps SS, hold +11.5 ps FF, 5,597.7 um2 of cells,
+26.93 mW), and ``signoff run signoff/tse_station.toml --release`` in the
+same clone (4 cores, 23 minutes) gave ``SIGNOFF PASS tse_station: 29
+passed``. The 1.0 top's ECO stage added 215 cells (106 hold buffers and
+31 delay buffers among them), routed 3,308 nets again and ended with 0
+router violations; its own figures after the ECO were setup +10.6 ps at SS
+and hold +8.2 ps at FF, and the shift-mode reset synchronizers at +14.2
+and +14.5 ps. ``signoff run signoff/tse.toml --release`` on that rebuilt
+1.0 top (6 cores, 45 minutes, started outside make once ``final-top``
+passed) gave ``SIGNOFF PASS tse: 30 passed``: setup +10.6 ps (func, SS),
+hold +8.2 ps (func, FF) and +3.0 ps (shift, FF), 119.74 mW, IR drop 0.72%,
+within 2% of the recorded 1.0 figures. make's own ``signoff-top`` was
+stopped with the run (below), so this run has no plain sign-off of the
+1.0 top.
+
+Why the 1.1 ECO stage failed. Its detailed routing, which holds about 16 GB
+at its start, ran beside make's own sign-off of the 1.0 top and beside the
+``--release`` run of the 1.0 top that had been started outside make, each
+holding about 7 GB in the sign-off process and more in its tools; the
+machine's 47 GB ran out and the kernel killed the router
+(``Out of memory: Killed process ... openroad.bin``, 15.7 GB resident).
+The stage reported ``detailed routing stopped`` and failed, and
+``signoff-eco`` failed for want of ``6_final.odb``. The steps
+``checks-eco`` and ``scan-shift-eco``, which wait for ``final-eco`` but
+ran after its failure, each started the 1.1 ECO stage again through their
+own make, two copies writing the same files. Stopping the second copy also
+stopped the whole run, since every step of a make run shares one process
+group, and with it the 1.0 top's ``signoff-top``. The failed sign-off of
+``tse_eco`` had also written four figures (bench and synthesis) to the
+clone's ``runs/signoff.csv`` under ``--record``; they were discarded.
+
+What changed after it: a step of ``make signoff`` now runs only when every
+step that it waits for passed, and is otherwise counted as failed without
+running (seen to fail once: with ``eco-copy``'s verdict set to failed,
+``four-state-eco`` reported ``FAILED, not run (waits for eco-copy)``, and
+with it set to passed it ran and passed); ``ROUTE_THREADS`` is 14 by
+default; ``SIGNOFF_FLAGS=--release`` makes the run's three sign-off runs
+release runs, so that no second sign-off of a level has to run beside the
+flow; the ECO stage's comment in ``flow/eco.mk`` gives its memory.
+
+The 1.1 ECO stage on the rebuilt 1.0 top
+----------------------------------------
+
+After the run had stopped, ``make final-eco ROUTE_THREADS=14`` ran as a separate make run
+in the same clone and build folder, with only the ``--release`` run of the
+1.0 top beside it. make kept every stage of both levels (their stamps
+matched) and ran the 1.1 ECO stage on the 1.0 top that the run had built,
+``build/tse/6_final.odb``: the first time that the stage ran on a 1.0 top
+with both 1.0 ECO stages, as a release builds it. It is not a release run:
+``final-eco`` ran outside ``make signoff``. Its report
+(``build/tse_eco/reports/eco_function.txt``)::
+
+    change in u_cfg_sequencer, from change.tcl: 3 endpoints, 15 cells in their cones
+    placed, on estimates for the new nets, before repair: through the new logic:
+      setup 319.6 ps at the slow corner, hold 94.7 ps slow and 35.4 ps fast
+    placed, after repair: through the new logic:
+      setup 296.9 ps at the slow corner, hold 121.0 ps slow and 55.1 ps fast
+    cells added 15 (1.41 um2), of them 15 from the patched synthesis and 0 by repair
+    cells removed 9
+    filler and decap cells removed around the legalized cells 306, the gaps filled again
+    cells of the start database moved 0, resized 0; cells legalized 15
+    nets removed 9, added 15
+    nets routed again 130, those of changed cells and of their 54 neighbours; cells freed after the router stopped 0
+    detailed route: 0 violations, 0 antenna violations
+
+The removed cells are the nine that ``[frozen] except`` names. Detailed
+routing took five iterations (561, 136, 131, 1, 0) in 18.4 minutes with a
+peak of 19.7 GB, and did not stop on a pin this time (no DRT-1231).
+
+=========== ==================================== ====================================
+Mode,       before (``build/tse/6_final.odb``)   after (``5_eco.odb``)
+corner
+=========== ==================================== ====================================
+func SS     setup +10.6 ps, hold +27.4 ps        setup +10.5 ps, hold +27.4 ps
+func FF     setup +150.6 ps, hold +8.2 ps        setup +150.6 ps, hold +8.2 ps
+shift SS    hold +27.0 ps                        hold +27.4 ps
+shift FF    hold +8.2 ps                         hold +8.2 ps
+=========== ==================================== ====================================
+
+``signoff run signoff/tse_eco.toml --record`` (8 cores, 29 minutes, alone
+on the machine but for a CI run) on that layout gave ``SIGNOFF PASS
+tse_eco: 30 passed; not applicable: antenna, rebuilt, faults, record``:
+
+- frozen: ports, pins, pin order, outline and clock tree with 0 changes,
+  placement with the 9 excepted removals, and no ``except`` name left
+  unmatched;
+- goals 8 of 8: cells_added 15 (at most 18), cells_removed 9 (at most 9),
+  cells_moved 0, cells_resized 0, nets_rerouted 218 (at most 300);
+- equiv and rtl against the patched synthesis and RTL, gatesim 24 of 24,
+  bench, crossings, DRC (154 of 770 windows) and LVS;
+- slack: setup +10.5 ps (func, SS), hold +8.2 ps (func, FF), +27.4 ps
+  (func and shift, SS) and +3.1 ps (shift, FF); clock insertion 446.5 ps,
+  skew 35.4 ps; IR drop 0.72%; 119.74 mW;
+- mutants 29 of 30 and 19 of 20 control (survivors
+  ``track_builder.sv:541`` and ``table_access.sv:92``, C5), lines 99.8%,
+  branches 99.0%.
+
+Its record check compared nothing, as a first record does; the 16
+figures that it wrote are ``runs/signoff.csv``'s ``tse_eco`` rows from
+this run, so that the next release run's sign-off of ``tse_eco``
+compares with them. Not run on this layout: ``signoff run --release``
+for ``tse_eco``, ``make handoff`` and the four-state run on the layout
+(it passed on the patched RTL in the run, ``four-state-eco``). The own
+checks ran on it after the sign-off, as separate make runs in the same
+build:
+``make checks-eco`` passed every item (flat setup +10.5 ps func SS, hold
++8.2 ps func FF and +3.1 ps shift FF; clk insertion 439.8 ps and skew
+53.8 ps at SS over 30,212 sinks, pclk 461.8 ps and 23.1 ps; hold buffers
+4.4% of the whole; SLVT 0%), and ``make scan-shift-eco`` shifted all ten
+chains with 0 bits and 0 flops wrong. None of this is a release: ``final-eco`` ran
+outside ``make signoff``, and the run's own ``signoff-top`` was stopped.

@@ -384,3 +384,25 @@ without taps. The commit is the one whose files made the run.
      - 5,598 (partition)
      - 4271be1
      - eco_1_1.rst
+   * - 1.1 release run, second (failed)
+     - both
+     - make signoff ROUTE_THREADS=14 from a fresh clone: partition and 1.0 top final, SIGNOFF PASS and --release PASS for tse_station (29) and --release PASS for tse (30); the 1.1 ECO stage's router killed for want of memory
+     - +10.6 (top)
+     - 0
+     - +3.0 (FF, shift, top)
+     - 0
+     - 0
+     - 4,471.6 (spine)
+     - a6c037f
+     - eco_1_1.rst
+   * - 1.1 ECO stage on the rebuilt 1.0 top
+     - tse_eco
+     - make final-eco alone in the second release run's build: 15 cells added, 9 removed, 0 moved, 130 nets routed again; signoff run tse_eco --record: SIGNOFF PASS, 30 passed
+     - +10.5
+     - 0
+     - +8.2 (FF, func)
+     - 0
+     - 0
+     - +1.41 (added)
+     - a6c037f
+     - eco_1_1.rst

@@ -60,17 +60,26 @@ layout. The 1.1 bench and specification rows are `eco/bench.patch` and
 `eco/doc.patch`; make applies all three to a copy in `build/tse_eco/src/`.
 The ECO stage, its figures and its sign-off are in `runs/eco_1_1.rst`.
 
-**Release 1.1 is not signed off yet.** Its first release run, one `make
-signoff` from a clean checkout of 4271be1, was stopped in the 1.0 top's ECO
-stage after the partition had signed off (see Open items). On a development
-build of the 1.0 top (1.0's scripts with more threads and both 1.0 ECO
-stages left out) the ECO stage changed three register inputs of
-`u_cfg_sequencer`: 15 cells added, 9 removed, none of the kept cells moved
-or resized, 0 router violations, and the top's worst setup (+8.0 ps at SS)
-and functional hold (+3.3 ps at FF) unchanged. There `signoff run
-signoff/tse_eco.toml` passed equiv, rtl, frozen, structure, placement,
-routing, DRC, LVS and the ECO's own goals, run in parts (commit f4e292d). The 1.0
-figures below stand for release 1.0.
+**Release 1.1 is not signed off yet.** No `make signoff` has yet ended
+with every step passed. The second release run, `make signoff
+ROUTE_THREADS=14` in a fresh clone of a6c037f (`runs/eco_1_1.rst`), built
+and signed off the partition (`SIGNOFF PASS tse_station: 29 passed`, and
+the same with `--release`) and the 1.0 top (`signoff run signoff/tse.toml
+--release`: `SIGNOFF PASS tse: 30 passed`, setup +10.6 ps SS, hold +8.2 ps
+FF functional and +3.0 ps FF shift) in 4 h, then failed in the 1.1 ECO
+stage, whose router the kernel killed when a second sign-off run of the
+top beside it exhausted the memory. The stage then ran alone on the same
+rebuilt 1.0 top (`make final-eco`): 15 cells added, 9 removed, none of the
+kept cells moved or resized, 130 nets routed again, 0 router violations,
+setup +10.5 ps at SS and hold +8.2 ps at FF after it.
+`signoff run signoff/tse_eco.toml` on that layout gave `SIGNOFF PASS
+tse_eco: 30 passed` (frozen items unchanged but the nine excepted
+removals, the ECO's goals met, setup +10.5 ps SS, hold +8.2 ps FF
+functional and +3.1 ps FF shift); `runs/signoff.csv` holds its figures as
+`tse_eco`'s record. As separate make runs on the same layout, `make checks-eco`
+(flat timing in each mode, insertion 439.8 ps and skew 53.8 ps at SS,
+hold buffers 4.4%, SLVT 0%) and `make scan-shift-eco` (ten chains)
+passed. The 1.0 figures below stand for release 1.0.
 
 ## Targets
 
@@ -107,19 +116,21 @@ of each in its SRAMs.
 
 Nothing stands in `signoff/pending`. What is open besides:
 
-- Release 1.1 has no release run yet: `make signoff` from a clean checkout
-  of its commit, then `signoff run --release` on `tse_station`, `tse` and
-  `tse_eco`. `runs/signoff.csv` has no figures of the 1.1 layout yet, so
-  that run's sign-off of `tse_eco` records them (`--record`, whose record
-  check then compares nothing), and they are committed from it. The first
-  release run, in a fresh clone of 4271be1, was stopped after 5 h 40 min
-  in the 1.0 top's ECO stage (`runs/eco_1_1.rst`): the partition passed
-  `signoff-station` and `signoff run --release` (`SIGNOFF PASS
-  tse_station: 29 passed` in both), but detailed routing ran 1.25 to 1.4
-  times as long as in the closing run at the same thread counts (88 and
-  95.5 minutes for the two levels), so the whole run needs about eight
-  hours here and misses the six-hour target. The ECO stage has run only on
-  a development build of the 1.0 top.
+- Release 1.1 has no release run yet: one `make signoff
+  SIGNOFF_FLAGS=--release` from a clean checkout of its commit that passes
+  every step, with `SIGNOFF PASS` for `tse_station`, `tse` and `tse_eco`.
+  Two runs missed it (`runs/eco_1_1.rst`). The first, at 8 routing
+  threads, was stopped in the 1.0 top's ECO stage after 5 h 40 min, since
+  the run needed about eight hours. The second, at 14 routing threads
+  (the same layouts, byte for byte where compared), reached the 1.1 ECO
+  stage after 4 h, and that stage's router was killed for want of memory
+  beside two sign-off runs of the 1.0 top; the steps that waited for it
+  then built it twice at once. make signoff now runs a step only when the
+  steps that it waits for passed, routes at 14 threads by default, and
+  takes `SIGNOFF_FLAGS=--release`, so that no second sign-off run needs to
+  share the machine. At the second run's rates a release run needs about
+  five hours (partition 100 min, top 139 min, 1.1 ECO stage 30 min, its
+  sign-off about 30 min).
 
 - Sign-off's mutant draw leaves survivors at both levels, and its mutant
   checks pass (`runs/mutants.rst`, `runs/closure_signoff.rst`): at the top
@@ -208,16 +219,22 @@ placed partition's views, in a folder of its own) and the floorplan check,
 and ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels from synthesis to GDS, both ECO stages
-of 1.0 included, with 4 threads and 8 in detailed routing, then the 1.1
+of 1.0 included, with 4 threads and 14 in detailed routing (8 and 14 gave
+the same layouts, `runs/eco_1_1.rst`), then the 1.1
 ECO on the routed 1.0 top (12 threads in its detailed routing). It runs `signoff run` on `tse_station`, on `tse`
 (the 1.0 layout) and on `tse_eco` (the 1.1 layout), and the project's own
 checks, the scan shift, the four-state run and `make handoff` on the 1.1
 layout. Steps that do not wait for one another run side by side, at most
 three at once (the partition's sign-off and scan probe beside the top's
 layout, the 1.0 top's sign-off beside the ECO), and each top-level
-sign-off waits for the partition's verdict. Every step's log and verdict
-lands in `build/logs/signoff/`, and the run ends with its wall time and the
-steps that failed. It is not part of CI.
+sign-off waits for the partition's verdict. A step runs only when the
+steps that it waits for passed, and counts as failed otherwise. Every
+step's log and verdict lands in `build/logs/signoff/`, and the run ends
+with its wall time and the steps that failed. A release run is `make
+signoff SIGNOFF_FLAGS=--release`, which makes the three sign-off runs
+release runs; no other sign-off run should share the machine with it,
+since the 1.1 ECO stage's router (up to 20 GB) and the top's sign-off
+(about 13 GB) already run side by side. It is not part of CI.
 
 | layout | make targets |
 |---|---|
