@@ -246,12 +246,19 @@ proc destroy_wire {net} {
 # routed database. The router stops with DRT-1231 where a pin that keeps
 # its neighbours' old wires has no access point left, so the wires of every
 # net on that cell and its neighbours are destroyed, and the routing is run
-# again, up to a few times. The result is the violation and antenna counts
-# and the cells so freed.
-proc route_in_session {block stem output drc_report antenna_report} {
+# again, up to a few times. The result is the violation and antenna counts,
+# the cells so freed and their nets.
+#
+# reaches gives what a stop frees for a cell's first stop, its second and so
+# on, the last one for any later stop: a margin in um around the cell, or
+# "net" for the wires of the stopped pin's own net alone. With all_pins,
+# every pin that a stop names is freed, else only the first.
+proc route_in_session {block stem output drc_report antenna_report {reaches {2.0}} {all_pins 0} {attempts 4}} {
   global threads
   set freed {}
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  set freed_nets {}
+  set stops {}
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     write_db $stem.unrouted.odb
     set script [join [list \
       "source flow/common/read_design.tcl" \
@@ -270,29 +277,57 @@ proc route_in_session {block stem output drc_report antenna_report} {
     close $channel
     if {!$failed && [regexp -line {^violations (\d+)$} $text -> violations] && [regexp -line {^antennas (\d+)$} $text -> antennas]} {
       file delete $stem.unrouted.odb
-      return [list $violations $antennas [dict keys $freed]]
+      return [list $violations $antennas [dict keys $freed] [dict keys $freed_nets]]
     }
-    if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> name]} {
+    set names {}
+    set pins {}
+    foreach {-> name pin} [regexp -all -inline {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text] {
+      if {$name ni $names} {
+        lappend names $name
+        dict set pins $name $pin
+      }
+    }
+    if {$names eq {}} {
       error "detailed routing stopped, see $log"
     }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "detailed routing stopped at $name, which is not in the database, see $log"
+    if {!$all_pins} {
+      set names [lrange $names 0 0]
     }
-    puts "detailed routing attempt $attempt stopped at $name without access; its neighbours' nets are routed again"
-    set cells [neighbour_cells $block [list $name] 2.0]
-    dict set cells $name 1
-    foreach other [dict keys $cells] {
-      dict set freed $other 1
-      foreach iterm [[$block findInst $other] getITerms] {
+    foreach name $names {
+      if {[$block findInst $name] eq "NULL"} {
+        error "detailed routing stopped at $name, which is not in the database, see $log"
+      }
+      dict incr stops $name
+      set count [dict get $stops $name]
+      set reach [lindex $reaches [expr {min($count, [llength $reaches]) - 1}]]
+      set inst [$block findInst $name]
+      if {$reach eq "net"} {
+        puts "detailed routing attempt $attempt stopped at $name without access (stop $count); the pin's net is routed again"
+        set iterm [$inst findITerm [dict get $pins $name]]
+        if {$iterm eq "NULL"} {
+          error "detailed routing stopped at pin [dict get $pins $name] of $name, which is not in the database, see $log"
+        }
+        set iterms [list $iterm]
+      } else {
+        puts "detailed routing attempt $attempt stopped at $name without access (stop $count); the nets of its neighbours within $reach um are routed again"
+        set iterms {}
+        set cells [neighbour_cells $block [list $name] $reach]
+        dict set cells $name 1
+        foreach other [dict keys $cells] {
+          dict set freed $other 1
+          lappend iterms {*}[[$block findInst $other] getITerms]
+        }
+      }
+      foreach iterm $iterms {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set freed_nets [$net getName] 1
           destroy_wire $net
         }
       }
     }
   }
-  error "detailed routing stopped on pins without access after four attempts"
+  error "detailed routing stopped on pins without access after $attempts attempts"
 }
 
 proc added_area {block added} {

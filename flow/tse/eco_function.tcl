@@ -477,13 +477,20 @@ foreach inst [$block getInsts] {
 # lose access too where the rerouted nets pass: in the trials of this stage
 # u_apb_slave's op_write_data[31] flop, 108 um from the nearest new cell
 # under the new wires of core_request and core_ack, stopped the router once,
-# and route_in_session freed its neighbours' nets and routed again.
+# and route_in_session freed its neighbours' nets and routed again. Far
+# pins stop the router on some layouts and not on others, and each stop adds
+# to the nets routed again: a rebuilt 1.0 top stopped on two scan-enable pins
+# 150 um away, and freeing 29 cells within 2 um of them took the stage to 355
+# nets at sign-off. So a stop first frees only the stopped pin's own net,
+# for every pin of the stop at once, a second stop of the same cell the
+# cells that touch it, and a third those within 2 um.
 set neighbours [neighbour_cells $block [dict keys [dict get $changes changed]] 0.5]
 set rerouted [destroy_changed_wires $block $snapshot $changes {} $neighbours]
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/congestion_eco_function.rpt
 place_fillers $reports/eco_function_fill_check.rpt
-lassign [route_in_session $block $stem $::env(DATABASE) $reports/eco_function_drc.rpt $reports/eco_function_antenna.rpt] \
-  violations antennas freed
+lassign [route_in_session $block $stem $::env(DATABASE) $reports/eco_function_drc.rpt $reports/eco_function_antenna.rpt \
+  {net 0.0 2.0} 1 6] violations antennas freed freed_nets
+set freed_only [lmap name $freed_nets {expr {$name in $rerouted ? [continue] : $name}}]
 
 extract_in_session $::env(DATABASE) $stem.spef [list $::env(STATION_LIB)]
 set after [mode_summaries $::env(DATABASE) $stem.spef after]
@@ -520,8 +527,8 @@ foreach name [concat $moved $resized] {
   puts $channel "  $name"
 }
 puts $channel "nets removed [llength $removed_nets], added [dict size $new_nets]"
-puts $channel "nets routed again [llength $rerouted], those of changed cells and of their [dict size $neighbours] neighbours; cells freed after the router stopped [llength $freed]"
-foreach name $rerouted {
+puts $channel "nets routed again [expr {[llength $rerouted] + [llength $freed_only]}]: [llength $rerouted] of changed cells and of their [dict size $neighbours] neighbours, [llength $freed_only] freed after the router stopped, with [llength $freed] cells"
+foreach name [concat $rerouted $freed_only] {
   puts $channel "  $name"
 }
 puts $channel "detailed route: $violations violations, $antennas antenna violations"
