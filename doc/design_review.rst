@@ -419,8 +419,10 @@ Closure
        passes on 1.1 (``signoff run signoff/tse_eco.toml``). The ECO stage
        on the 1.0 top rebuilt by the second release run (a6c037f), run alone
        after that run failed in it: ``SIGNOFF PASS tse_eco: 30
-       passed`` (*Release 1.1: functional ECO*). No release run has passed
-       yet.
+       passed``. The third release run (c5e501d) failed ``tse_eco`` on the
+       ``nets_rerouted`` goal alone, and the changed stage (eafc688) on its
+       1.0 top gave ``SIGNOFF PASS tse_eco: 31 passed`` (*Release 1.1:
+       functional ECO*). No release run has passed yet.
    * - C10
      - On the closure rehearsal sign-off read shift-mode hold from
        ``presetn`` to ``u_apb_reset/hold1_n`` at -7.3 ps at FF and -0.2 ps

@@ -409,3 +409,140 @@ build:
 4.4% of the whole; SLVT 0%), and ``make scan-shift-eco`` shifted all ten
 chains with 0 bits and 0 flops wrong. None of this is a release: ``final-eco`` ran
 outside ``make signoff``, and the run's own ``signoff-top`` was stopped.
+
+Third release run, failed in the ECO's goals
+--------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit
+c5e501d with an empty build folder and an empty home, on the Makefile's
+defaults (4 threads, 14 in the detailed routing of both levels, 12 in the
+1.1 ECO stage's, three steps at once), with nothing beside it. Each of the
+three sign-off runs was a release run. It ended after 218 minutes::
+
+    signoff: libraries passed, 0 min, ended 22:56
+    signoff: eco-copy passed, 0 min, ended 22:56
+    signoff: four-state-eco passed, 0 min, ended 22:56
+    signoff: final-station passed, 57 min, ended 23:53
+    signoff: scan-shift-probe passed, 3 min, ended 23:57
+    signoff: signoff-station passed, 6 min, ended 00:00
+    signoff: final-top passed, 109 min, ended 01:43
+    signoff: check-bump-sources passed, 0 min, ended 01:43
+    signoff: signoff-top passed, 21 min, ended 02:04
+    signoff: final-eco passed, 35 min, ended 02:18
+    signoff: scan-shift-eco passed, 4 min, ended 02:23
+    signoff: signoff-eco FAILED, 12 min, ended 02:31
+    signoff: checks-eco passed, 13 min, ended 02:32
+    signoff: handoff passed, 2 min, ended 02:34
+    wall time 218 min
+    13 passed, failed: signoff-eco
+
+This run's layouts differ from the second run's. Synthesis is
+byte-identical, but the partition's placed database already differs, and
+its detailed routing took nine iterations (27,691 to 0) in 31 minutes, the
+top's eleven (36,006 to 0) in 39 minutes. The steps ran faster than in the
+second run (partition 57 against 100 minutes, top 109 against 138).
+
+The two 1.0 levels signed off under the release bars, and their record
+checks passed against the recorded 1.0 figures:
+
+============================ ======================= =======================
+Figure                       ``tse_station``         ``tse`` (1.0 top)
+============================ ======================= =======================
+verdict (``--release``)      SIGNOFF PASS, 29 passed SIGNOFF PASS, 30 passed
+setup, func SS               +14.9 ps                +9.2 ps
+hold, func FF                +10.0 ps                +8.9 ps
+hold, shift FF               +10.0 ps                +8.9 ps
+power (TT)                   26.92 mW                119.74 mW
+IR drop                      0.39%                   0.72%
+mutants, all and control     30 of 30, 17 of 20      29 of 30, 18 of 20
+============================ ======================= =======================
+
+The 1.0 top's ECO stage added 193 cells (18.37 um2), routed 2,932 nets
+again and ended with 0 router violations after 26.8 minutes of detailed
+routing. The 1.1 ECO stage placed its 15 cells as before (through the new
+logic setup +289.2 ps at SS, hold +55.2 ps at FF), but its detailed routing
+stopped twice on pins without access, both of them scan-enable pins far from
+the change::
+
+    [ERROR DRT-1231] Pin u_track_builder/candidate_mb3\[1\]\[59\]$_SDFF_PN0_/SE does not have access point
+    [ERROR DRT-1231] Pin u_wheel_exchange/xch_w_out\[54\]$_SDFF_PN0_/SE does not have access point
+
+The flops stand at y = 294 um and 332 um, 150 to 190 um north of the new
+cells (y = 139 um), and neither pin's net (``net1337``, ``net1356``) was
+among the nets routed again. The stage freed only the first named pin's
+neighbours after the first stop, so the second attempt stopped on the other
+pin, and the third, with 29 cells within 2 um of the two pins freed, routed
+to 0 violations in five iterations (1,101 to 0) in 11 minutes. The stage's
+own report said ``nets routed again 129`` and left out the 101 nets of the
+29 freed cells, 9 of them clock nets. Timing after the stage was setup
++9.2 ps at SS and hold +8.9 ps at FF in both modes.
+
+``signoff run signoff/tse_eco.toml --release`` on that layout failed on one
+goal only::
+
+    FAIL  goals        7 of 8 items passed, 0 s
+            fail nets_rerouted: 355 (at most 300)
+    SIGNOFF FAIL tse_eco (not signed off): 30 passed; failed: goals
+
+Every other check passed: frozen items, equivalence with the patched
+synthesis, gatesim, DRC and LVS, setup +9.2 ps (func, SS), hold +8.9 ps
+(func and shift, FF), 119.74 mW, IR drop 0.72%, mutants 29 of 30 and 19 of
+20, and the record check against the second run's ``tse_eco`` figures. The
+own checks passed on the 1.1 layout (``checks-eco``: clk insertion 442.3 ps
+and skew 53.7 ps at SS over 30,212 sinks, pclk 461.1 ps and 21.1 ps, hold
+buffers 4.8% in the partition and 2.6% in the spine, SLVT 0%), as did the
+scan shift through all ten chains, the four-state run and ``make handoff``.
+
+The bound of 300 nets allowed for the change's own nets, their neighbours'
+and one stop of the router, as in the trial (217 nets with 11 freed cells).
+Two stops on this layout freed 101 nets where none of them had changed, and
+the router tore up more wires around them. The goal is not widened: the
+stage frees too much at a stop.
+
+A stop frees the stopped pin's net first
+----------------------------------------
+
+``route_in_session`` (``flow/common/routing.tcl``) takes, for the 1.1 ECO
+stage only, what a stop of the router frees: the wires of the stopped pin's
+own net at a cell's first stop, the nets of the cells that touch it at a
+second stop, and those within 2 um at a third, with every pin that one stop
+names freed at once and up to six attempts. The 1.0 ECO stages call it as
+before (2 um at every stop, the first named pin). The stage's report now
+counts the freed nets among the nets routed again.
+
+The changed stage ran on the third release run's 1.0 top, in the same
+build, with the stage's command line from that run (make would have
+rebuilt both levels for the changed ``routing.tcl``). It is a trial, not a
+release run. Its first attempt stopped on the same two pins; the second,
+with only ``net1337`` and ``net1356`` freed, routed to 0 violations in five
+iterations (627, 146, 121, 2, 0) in 12.7 minutes::
+
+    detailed routing attempt 1 stopped at u_track_builder/candidate_mb3\[1\]\[59\]$_SDFF_PN0_ without access (stop 1); the pin's net is routed again
+    detailed routing attempt 1 stopped at u_wheel_exchange/xch_w_out\[54\]$_SDFF_PN0_ without access (stop 1); the pin's net is routed again
+    nets routed again 131: 129 of changed cells and of their 56 neighbours, 2 freed after the router stopped, with 0 cells
+    detailed route: 0 violations, 0 antenna violations
+
+The stage took 21 minutes against 35, and its timing after the change was
+that of the release run's layout (setup +9.2 ps at SS, hold +8.9 ps at FF in
+both modes).
+
+``signoff run signoff/tse_eco.toml`` (8 cores, 27 minutes, alone on the
+machine) on that layout gave ``SIGNOFF PASS tse_eco: 31 passed; not
+applicable: antenna, rebuilt, faults``: frozen items unchanged but the
+nine excepted removals, goals 8 of 8 with ``nets_rerouted`` 255 (at most
+300), cells added 15, removed 9, moved 0 and resized 0, setup +9.2 ps
+(func, SS), hold +8.9 ps (func and shift, FF), 119.74 mW, IR drop 0.72%,
+DRC on 154 of 770 windows, LVS, mutants 29 of 30 and 18 of 20 (survivors
+``track_builder.sv:541``, and among the control mutants
+``track_builder.sv:265`` and ``table_access.sv:92``, all three in the design
+review's C5), and the record check against the recorded ``tse_eco``
+figures. It was not a ``--release`` run, and ``make checks-eco``, the scan
+shift and ``make handoff`` did not run on this layout, which the stage built
+from the same 1.0 top as the release run's.
+
+Still open: one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout that passes every step. At this run's rates it takes about 3 h
+40 min. Every stop so far was on a scan-enable pin far from the change.
+Why such a pin loses its access points when the top is routed again is not
+known, so another layout can stop elsewhere, and freeing only the pin's own
+net has been shown on this layout alone.

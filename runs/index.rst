@@ -406,3 +406,25 @@ without taps. The commit is the one whose files made the run.
      - +1.41 (added)
      - a6c037f
      - eco_1_1.rst
+   * - 1.1 release run, third (failed)
+     - all three
+     - make signoff SIGNOFF_FLAGS=--release from a fresh clone, 218 min: 13 of 14 steps passed, --release SIGNOFF PASS for tse_station (29) and tse (30); tse_eco SIGNOFF FAIL on one goal, nets_rerouted 355 (at most 300), after two router stops at far pins
+     - +9.2 (top)
+     - 0
+     - +8.9 (FF, top)
+     - 0
+     - 0
+     - 4,468.3 (spine)
+     - c5e501d
+     - eco_1_1.rst
+   * - 1.1 ECO stage, stops freeing the pin's own net
+     - tse_eco
+     - the changed stage on the third release run's 1.0 top: 15 cells added, 9 removed, 0 moved, 131 nets routed again (2 after the router's stops); signoff run tse_eco: SIGNOFF PASS, 31 passed, nets_rerouted 255
+     - +9.2
+     - 0
+     - +8.9 (FF, func)
+     - 0
+     - 0
+     - +1.41 (added)
+     - eafc688
+     - eco_1_1.rst

@@ -26,7 +26,7 @@ across the spine between the rows, and the input bank (purple) and APB
 on the layouts of commit f2b6319 (`runs/closure_signoff.rst`):
 `tse_station` 29 passed, `tse` 30 passed, all eleven steps of the run
 passed (`11 passed, failed: none`), among them every own check, and
-`signoff/pending` is empty. The run began in a fresh clone of 12eb295
+`signoff/pending` was empty. The run began in a fresh clone of 12eb295
 with an empty build folder, which stopped in the partition's ECO; f2b6319
 (the ECO stages' incremental global route goes on with congestion) was
 pulled into that clone, and make redid every stage from the partition's
@@ -61,25 +61,23 @@ layout. The 1.1 bench and specification rows are `eco/bench.patch` and
 The ECO stage, its figures and its sign-off are in `runs/eco_1_1.rst`.
 
 **Release 1.1 is not signed off yet.** No `make signoff` has yet ended
-with every step passed. The second release run, `make signoff
-ROUTE_THREADS=14` in a fresh clone of a6c037f (`runs/eco_1_1.rst`), built
-and signed off the partition (`SIGNOFF PASS tse_station: 29 passed`, and
-the same with `--release`) and the 1.0 top (`signoff run signoff/tse.toml
---release`: `SIGNOFF PASS tse: 30 passed`, setup +10.6 ps SS, hold +8.2 ps
-FF functional and +3.0 ps FF shift) in 4 h, then failed in the 1.1 ECO
-stage, whose router the kernel killed when a second sign-off run of the
-top beside it exhausted the memory. The stage then ran alone on the same
-rebuilt 1.0 top (`make final-eco`): 15 cells added, 9 removed, none of the
-kept cells moved or resized, 130 nets routed again, 0 router violations,
-setup +10.5 ps at SS and hold +8.2 ps at FF after it.
-`signoff run signoff/tse_eco.toml` on that layout gave `SIGNOFF PASS
-tse_eco: 30 passed` (frozen items unchanged but the nine excepted
-removals, the ECO's goals met, setup +10.5 ps SS, hold +8.2 ps FF
-functional and +3.1 ps FF shift); `runs/signoff.csv` holds its figures as
-`tse_eco`'s record. As separate make runs on the same layout, `make checks-eco`
-(flat timing in each mode, insertion 439.8 ps and skew 53.8 ps at SS,
-hold buffers 4.4%, SLVT 0%) and `make scan-shift-eco` (ten chains)
-passed. The 1.0 figures below stand for release 1.0.
+with every step passed. The third release run, `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of c5e501d with an empty build
+folder (`runs/eco_1_1.rst`), passed 13 of its 14 steps in 218 minutes:
+`SIGNOFF PASS tse_station: 29 passed` and `SIGNOFF PASS tse: 30 passed`
+under the release bars (1.0 top: setup +9.2 ps SS, hold +8.9 ps FF in both
+modes, 119.74 mW, IR drop 0.72%), and on the 1.1 layout the own checks (flat
+timing in each mode, clk insertion 442.3 ps and skew 53.7 ps at SS, SLVT
+0%), the scan shift through all ten chains, the four-state run and `make
+handoff`. Its sign-off of `tse_eco` failed on one goal, `nets_rerouted` 355
+against at most 300: the 1.1 ECO stage's router stopped on two scan-enable
+pins 150 um from the change, and the stage freed the nets of 29 cells
+around them. Every other check of `tse_eco` passed. Since eafc688 a stop
+frees only the stopped pin's own net first. On the same 1.0 top the
+changed stage routed with those two nets freed, and `signoff run
+signoff/tse_eco.toml` gave `SIGNOFF PASS tse_eco: 31 passed` with
+`nets_rerouted` 255 (not a release run). The 1.0 figures below stand for
+release 1.0.
 
 ## Targets
 
@@ -114,24 +112,23 @@ of each in its SRAMs.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. What is open besides:
+`signoff/pending` holds one row, `make_signoff`, for release 1.1's release
+run. What is open:
 
 - Release 1.1 has no release run yet: one `make signoff
   SIGNOFF_FLAGS=--release` from a clean checkout of its commit that passes
   every step, with `SIGNOFF PASS` for `tse_station`, `tse` and `tse_eco`.
-  Two runs missed it (`runs/eco_1_1.rst`). The first, at 8 routing
-  threads, was stopped in the 1.0 top's ECO stage after 5 h 40 min, since
-  the run needed about eight hours. The second, at 14 routing threads
-  (the same layouts, byte for byte where compared), reached the 1.1 ECO
-  stage after 4 h, and that stage's router was killed for want of memory
-  beside two sign-off runs of the 1.0 top; the steps that waited for it
-  then built it twice at once. make signoff now runs a step only when the
-  steps that it waits for passed, routes at 14 threads by default, and
-  takes `SIGNOFF_FLAGS=--release`, so that no second sign-off run needs to
-  share the machine. At the second run's rates a release run needs about
-  five hours (partition 100 min, top 139 min, 1.1 ECO stage 30 min, its
-  sign-off about 30 min).
-
+  `signoff/pending` lists it as `make_signoff`, and the row must go before
+  that run, since `--release` allows nothing open. Three runs missed it
+  (`runs/eco_1_1.rst`). The first was stopped for time, the second lost the
+  1.1 ECO stage's router to a lack of memory, and the third failed only the
+  ECO's `nets_rerouted` goal (355 against 300), which the change of
+  eafc688 brought to 255 on the same layout. It takes about 3 h 40 min here.
+- The 1.1 ECO stage's router stops on pins without access far from the
+  change (DRT-1231), always on scan-enable pins so far, and on some
+  layouts only. Why those pins lose their access points is not known.
+  Freeing the stopped pin's own net cured both stops of the third run's
+  layout, and is shown on that layout only.
 - Sign-off's mutant draw leaves survivors at both levels, and its mutant
   checks pass (`runs/mutants.rst`, `runs/closure_signoff.rst`): at the top
   `rtl/track_builder.sv:541` and the control mutants
