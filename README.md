@@ -112,17 +112,15 @@ of each in its SRAMs.
 
 ## Open items
 
-`signoff/pending` holds one row, `make_signoff`, for release 1.1's release
-run. What is open:
+`signoff/pending` is empty, since `--release` allows nothing open. What is
+open:
 
-- Release 1.1 has no release run yet: one `make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout of its commit that passes
-  every step, with `SIGNOFF PASS` for `tse_station`, `tse` and `tse_eco`.
-  `signoff/pending` lists it as `make_signoff`, and the row must go before
-  that run, since `--release` allows nothing open. Three runs missed it
-  (`runs/eco_1_1.rst`). The first was stopped for time, the second lost the
-  1.1 ECO stage's router to a lack of memory, and the third failed only the
-  ECO's `nets_rerouted` goal (355 against 300), which the change of
+- Release 1.1's release run: one `make signoff SIGNOFF_FLAGS=--release`
+  from a clean checkout of its commit that passes every step, with
+  `SIGNOFF PASS` for `tse_station`, `tse` and `tse_eco`. Three runs missed
+  it (`runs/eco_1_1.rst`). The first was stopped for time, the second lost
+  the 1.1 ECO stage's router to a lack of memory, and the third failed only
+  the ECO's `nets_rerouted` goal (355 against 300), which the change of
   eafc688 brought to 255 on the same layout. It takes about 3 h 40 min here.
 - The 1.1 ECO stage's router stops on pins without access far from the
   change (DRT-1231), always on scan-enable pins so far, and on some
