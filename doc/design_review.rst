@@ -422,7 +422,11 @@ Closure
        passed``. The third release run (c5e501d) failed ``tse_eco`` on the
        ``nets_rerouted`` goal alone, and the changed stage (eafc688) on its
        1.0 top gave ``SIGNOFF PASS tse_eco: 31 passed`` (*Release 1.1:
-       functional ECO*). No release run has passed yet.
+       functional ECO*). The fourth release run, ``make signoff
+       SIGNOFF_FLAGS=--release`` from a fresh clone of a5cc0e1, passed all
+       fourteen steps with ``SIGNOFF PASS tse_eco: 31 passed`` under the
+       release bars, ``apb_reset_table`` among the bench runs that passed
+       (*Release 1.1: functional ECO*, fourth release run).
    * - C10
      - On the closure rehearsal sign-off read shift-mode hold from
        ``presetn`` to ``u_apb_reset/hold1_n`` at -7.3 ps at FF and -0.2 ps

@@ -546,3 +546,95 @@ checkout that passes every step. At this run's rates it takes about 3 h
 Why such a pin loses its access points when the top is routed again is not
 known, so another layout can stop elsewhere, and freeing only the pin's own
 net has been shown on this layout alone.
+
+Fourth release run, signed off
+------------------------------
+
+Commit a5cc0e1 emptied the pending list, since ``--release`` allows
+nothing open; its flow and design files are those of eafc688. A fresh clone
+of a5cc0e1 with an empty build folder and an empty ``HOME`` ran ``make
+signoff SIGNOFF_FLAGS=--release`` with nothing beside it. Every step
+passed in 235 minutes::
+
+    signoff: libraries passed, 0 min, ended 03:57
+    signoff: eco-copy passed, 0 min, ended 03:57
+    signoff: four-state-eco passed, 0 min, ended 03:58
+    signoff: final-station passed, 70 min, ended 05:08
+    signoff: scan-shift-probe passed, 4 min, ended 05:12
+    signoff: signoff-station passed, 8 min, ended 05:16
+    signoff: final-top passed, 104 min, ended 06:52
+    signoff: check-bump-sources passed, 0 min, ended 06:52
+    signoff: signoff-top passed, 22 min, ended 07:14
+    signoff: final-eco passed, 36 min, ended 07:29
+    signoff: scan-shift-eco passed, 7 min, ended 07:36
+    signoff: signoff-eco passed, 18 min, ended 07:47
+    signoff: checks-eco passed, 20 min, ended 07:49
+    signoff: handoff passed, 3 min, ended 07:53
+    wall time 235 min
+    14 passed, failed: none
+
+The layouts are those of the third release run: the partition's detailed
+routing began at the same 27,691 violations, and every sign-off figure of
+the two levels equals the third run's but the simulation times. The partition took 70 minutes
+here against 57, the top 104 against 109.
+
+The 1.1 ECO stage stopped at the same two scan-enable pins as in the third
+run, and routed as in the trial on that layout::
+
+    detailed routing attempt 1 stopped at u_track_builder/candidate_mb3\[1\]\[59\]$_SDFF_PN0_ without access (stop 1); the pin's net is routed again
+    detailed routing attempt 1 stopped at u_wheel_exchange/xch_w_out\[54\]$_SDFF_PN0_ without access (stop 1); the pin's net is routed again
+    nets routed again 131: 129 of changed cells and of their 56 neighbours, 2 freed after the router stopped, with 0 cells
+
+Its second attempt went from 627 violations to 0 in five iterations (627,
+146, 121, 2, 0) in 17.8 minutes, and the stage took 36 minutes. Its
+sign-off figures equal those of the trial on the third run's top, but for
+one more control mutant caught (19 of 20 against 18).
+
+The three sign-off runs, each with ``--release``:
+
+============================ ================== ================== ==================
+Figure                       ``tse_station``    ``tse`` (1.0 top)  ``tse_eco`` (1.1)
+============================ ================== ================== ==================
+verdict                      SIGNOFF PASS, 29   SIGNOFF PASS, 30   SIGNOFF PASS, 31
+setup, func SS               +14.9 ps           +9.2 ps            +9.2 ps
+hold, func FF                +10.0 ps           +8.9 ps            +8.9 ps
+hold, shift FF               +10.0 ps           +8.9 ps            +8.9 ps
+power (TT)                   26.92 mW           119.74 mW          119.74 mW
+IR drop                      0.39%              0.72%              0.72%
+mutants, all and control     30 of 30, 17 of 20 29 of 30, 18 of 20 29 of 30, 19 of 20
+cells added, removed, moved  --                 --                 15, 9, 0 (resized 0)
+``nets_rerouted``            --                 --                 255 (at most 300)
+============================ ================== ================== ==================
+
+``tse_eco`` passed every check that applies (not applicable: antenna,
+rebuilt, faults), among them the frozen items (placement: the nine
+excepted removals), equivalence with the patched synthesis (compared with
+``scan_en`` = 0), gatesim, DRC on 154 of 770 windows, LVS as sign-off
+traces it (the kit has no LVS deck), the goals (8 of 8) and the record
+check against the recorded ``tse_eco`` figures. The mutants that survived
+at the 1.1 top are ``track_builder.sv:541`` and, among the control mutants,
+``table_access.sv:92``, both in the design review's C5.
+
+The own checks on the 1.1 layout (``checks-eco``) passed every item, flat
+over both levels: func setup +9.2 ps (SS) and hold +8.9 ps (FF), shift
+hold +8.9 ps (FF), clk insertion 442.3 ps and skew 53.7 ps at SS over
+30,212 sinks (283.1 ps and 35.2 ps at FF), pclk 461.1 ps and 21.1 ps at SS
+over 157, hold buffers 4.4% of the whole (partition 4.8%, spine 2.6%),
+SLVT 0%, partition utilization 53.8%. The scan shift passed through all
+ten chains of the 1.1 netlist, the four-state run passed, and ``make
+handoff`` wrote the hand-off views.
+
+This is release 1.1's release run. How a scan-enable pin loses its access
+points when the top is routed again is still not known; on this layout
+freeing the pin's own net was enough, and another layout can stop
+elsewhere.
+
+The ``tse_eco`` rows of ``runs/signoff.csv`` came from the second release
+run's layout. They were written again from this run's 1.1 layout by
+``signoff run signoff/tse_eco.toml --record`` (sign-off does not record in
+a release run) in the same clone and build folder: ``SIGNOFF PASS tse_eco:
+30 passed; not applicable: antenna, rebuilt, faults, record``, with the
+figures above (its mutant draw caught 29 of 30 and 18 of 20 control).
+Changed rows: setup slack 10.5 to 9.2 ps, hold slack 3.1 to 8.9 ps, cell
+area 4,471.98 to 4,468.71 um2, wire length 471,679 to 471,328 um, power
+119.739 to 119.738 mW.

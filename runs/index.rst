@@ -428,3 +428,14 @@ without taps. The commit is the one whose files made the run.
      - +1.41 (added)
      - eafc688
      - eco_1_1.rst
+   * - 1.1 release run, fourth (signed off)
+     - all three
+     - make signoff SIGNOFF_FLAGS=--release from a fresh clone, 235 min: 14 of 14 steps passed; --release SIGNOFF PASS for tse_station (29), tse (30) and tse_eco (31, nets_rerouted 255)
+     - +9.2 (top and 1.1)
+     - 0
+     - +8.9 (FF, top and 1.1)
+     - 0
+     - 0
+     - 4,468.7 (1.1 spine)
+     - a5cc0e1
+     - eco_1_1.rst

@@ -18,19 +18,19 @@ tse,wire_length_um,471353
 tse_eco,bench_cycles,14415
 tse_eco,bench_latency_cycles,23
 tse_eco,bench_segments_per_station_cycle,2
-tse_eco,cell_area_um2,4471.98
+tse_eco,cell_area_um2,4468.71
 tse_eco,core_area_um2,73997.6
 tse_eco,die_area_um2,74491
 tse_eco,excepted_endpoints,246
 tse_eco,exceptions,10
-tse_eco,hold_slack_ns,0.003133
+tse_eco,hold_slack_ns,0.008878
 tse_eco,max_delays_ns,0.891
 tse_eco,period_ns,0.891
-tse_eco,power_mw,119.739
-tse_eco,setup_slack_ns,0.010544
+tse_eco,power_mw,119.738
+tse_eco,setup_slack_ns,0.009169
 tse_eco,synth_cells,26653
 tse_eco,timed_endpoints,23318
-tse_eco,wire_length_um,471679
+tse_eco,wire_length_um,471328
 tse_station,bench_cycles,14415
 tse_station,bench_latency_cycles,23
 tse_station,bench_segments_per_station_cycle,2

@@ -60,24 +60,35 @@ layout. The 1.1 bench and specification rows are `eco/bench.patch` and
 `eco/doc.patch`; make applies all three to a copy in `build/tse_eco/src/`.
 The ECO stage, its figures and its sign-off are in `runs/eco_1_1.rst`.
 
-**Release 1.1 is not signed off yet.** No `make signoff` has yet ended
-with every step passed. The third release run, `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone of c5e501d with an empty build
-folder (`runs/eco_1_1.rst`), passed 13 of its 14 steps in 218 minutes:
-`SIGNOFF PASS tse_station: 29 passed` and `SIGNOFF PASS tse: 30 passed`
-under the release bars (1.0 top: setup +9.2 ps SS, hold +8.9 ps FF in both
-modes, 119.74 mW, IR drop 0.72%), and on the 1.1 layout the own checks (flat
-timing in each mode, clk insertion 442.3 ps and skew 53.7 ps at SS, SLVT
-0%), the scan shift through all ten chains, the four-state run and `make
-handoff`. Its sign-off of `tse_eco` failed on one goal, `nets_rerouted` 355
-against at most 300: the 1.1 ECO stage's router stopped on two scan-enable
-pins 150 um from the change, and the stage freed the nets of 29 cells
-around them. Every other check of `tse_eco` passed. Since eafc688 a stop
-frees only the stopped pin's own net first. On the same 1.0 top the
-changed stage routed with those two nets freed, and `signoff run
-signoff/tse_eco.toml` gave `SIGNOFF PASS tse_eco: 31 passed` with
-`nets_rerouted` 255 (not a release run). The 1.0 figures below stand for
-release 1.0.
+**Release 1.1 is signed off.** Release 1.1 is commit a5cc0e1, whose flow
+and design files are those of eafc688 (it empties the pending list). `make
+signoff SIGNOFF_FLAGS=--release` in a fresh clone of a5cc0e1, with an empty
+build folder and an empty `HOME`, passed all fourteen steps in 235 minutes
+(`14 passed, failed: none`; `runs/eco_1_1.rst`, fourth release run), and
+gave under the release bars `SIGNOFF PASS tse_station: 29 passed`,
+`SIGNOFF PASS tse: 30 passed` for the 1.0 top rebuilt by that run, and
+`SIGNOFF PASS tse_eco: 31 passed` for the 1.1 top made from it by the ECO.
+No step ran by hand. Three release runs before it missed (the first stopped
+for time, the second lost the ECO stage's router to a lack of memory, the
+third failed the ECO goal `nets_rerouted`); the same record gives them.
+
+Release 1.1's figures, from that run (`tse_eco`, sign-off and `make
+checks-eco` on the 1.1 layout; the partition is the one of the same run):
+
+| Figure | Release 1.1 (a5cc0e1) |
+|---|---|
+| Setup, func, SS | +9.2 ps (partition +14.9 ps) |
+| Hold, FF, func and shift | +8.9 ps (partition +10.0 ps) |
+| ECO size | 15 cells added (1.41 um2), 9 removed, 0 moved, 0 resized; 255 nets routed again (goal at most 300) |
+| Clock insertion and skew, clk | 442.3 ps and 53.7 ps at SS over 30,212 sinks |
+| Clock insertion and skew, pclk | 461.1 ps and 21.1 ps at SS over 157 sinks |
+| Hold buffers | 4.4% of the whole (partition 4.8%, spine 2.6%) |
+| Power (TT) and IR drop | 119.74 mW, 0.72% |
+| Mutants caught | top 29 of 30 and 19 of 20 control, partition 30 of 30 and 17 of 20 |
+| `apb_reset_table` (2 ns and 10 ns `pclk`) | fails on 1.0 (`make bench-eco-fault`), passes on 1.1 |
+
+The same run's 1.0 top gave setup +9.2 ps and hold +8.9 ps: the ECO
+changed neither at the tenth of a picosecond. The 1.0 figures below stand for release 1.0.
 
 ## Targets
 
@@ -112,21 +123,14 @@ of each in its SRAMs.
 
 ## Open items
 
-`signoff/pending` is empty, since `--release` allows nothing open. What is
-open:
+`signoff/pending` is empty. What is open:
 
-- Release 1.1's release run: one `make signoff SIGNOFF_FLAGS=--release`
-  from a clean checkout of its commit that passes every step, with
-  `SIGNOFF PASS` for `tse_station`, `tse` and `tse_eco`. Three runs missed
-  it (`runs/eco_1_1.rst`). The first was stopped for time, the second lost
-  the 1.1 ECO stage's router to a lack of memory, and the third failed only
-  the ECO's `nets_rerouted` goal (355 against 300), which the change of
-  eafc688 brought to 255 on the same layout. It takes about 3 h 40 min here.
 - The 1.1 ECO stage's router stops on pins without access far from the
   change (DRT-1231), always on scan-enable pins so far, and on some
   layouts only. Why those pins lose their access points is not known.
-  Freeing the stopped pin's own net cured both stops of the third run's
-  layout, and is shown on that layout only.
+  Freeing the stopped pin's own net cured both stops of the third and
+  fourth release runs' layout, which is one layout: another layout can stop
+  elsewhere.
 - Sign-off's mutant draw leaves survivors at both levels, and its mutant
   checks pass (`runs/mutants.rst`, `runs/closure_signoff.rst`): at the top
   `rtl/track_builder.sv:541` and the control mutants
