@@ -255,21 +255,20 @@ pictures: | $(LIBERTY)
 	DATABASE=$(TSE_BUILD)/6_final.odb BOXES=$(TSE_BUILD)/picture.txt $(OPENROAD_RUN) scripts/layout_picture.tcl
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TSE_BUILD)/picture.txt runs/top_final.png 400 --partition $(STATION)/picture.txt
 
-# testbench and reference model
+# testbench and reference model; the bench's runs are those of the
+# sign-off design description
+BENCH_TESTS := $(shell $(PYTHON) -c 'import json; print(" ".join(dict.fromkeys(a.split()[0][6:] \
+  for a in json.load(open("$(TSE_DESIGN)"))["bench"]["plusargs"])))')
 -include tb/bench.mk
 
 model:
 	@if [ -d model ]; then $(PYTHON) model/test_model.py; fi
 
 # continuous integration, every step run
-CI_STEPS := ci-function ci-eco-function bench-eco-fault ci-station-design place-station early-station early-top check-floorplan
+CI_STEPS := ci-function ci-station-design place-station early-station early-top check-floorplan
 
 ci-function:
 	$(SIGNOFF) run signoff/tse.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/tse.function
-
-# the patched copy of release 1.1 and its bench
-ci-eco-function: $(ECO_DESIGN)
-	$(SIGNOFF) run signoff/tse_eco.toml --only lock,design,bench --out $(BUILD)/signoff/tse_eco.function
 
 ci-station-design:
 	$(SIGNOFF) run signoff/tse_station.toml --only lock,design --out $(BUILD)/signoff/tse_station.function
@@ -286,34 +285,29 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Every level from a clean checkout to GDS, the 1.1 ECO included, the
-# sign-off command on each, and the project's own checks on the 1.1 layout.
-# Steps run side by side where they do not wait for one another, at most
-# SIGNOFF_JOBS at once. A step runs only when every step it waits for
-# passed; otherwise it is counted as failed without running, since its own
-# make would build the failed step's files again, beside any other step
-# that waits for them (two copies of the 1.1 ECO stage once wrote the same
-# files that way). Independent steps still run after a failure, and the
-# summary names the failures. The sign-off runs of the top and of the ECO
-# read the partition's verdict, so they wait for it.
+# Every level from a clean checkout to GDS, the sign-off command on each,
+# and the project's own checks on the final layouts. Steps run side by side
+# where they do not wait for one another, at most SIGNOFF_JOBS at once. A
+# step runs only when every step it waits for passed; otherwise it is
+# counted as failed without running, since its own make would build the
+# failed step's files again, beside any other step that waits for them.
+# Independent steps still run after a failure, and the summary names the
+# failures. The top's sign-off reads the partition's verdict, so it waits
+# for it.
 SIGNOFF_JOBS := 3
-# Flags for the three sign-off runs (signoff-station, signoff-top,
-# signoff-eco): a release run gives SIGNOFF_FLAGS=--release, so that one run
-# judges every level against the release bars.
+# Flags for the two sign-off runs (signoff-station, signoff-top): a release
+# run gives SIGNOFF_FLAGS=--release, so that one run judges both levels
+# against the release bars.
 SIGNOFF_FLAGS :=
 SIGNOFF_LOGS := $(BUILD)/logs/signoff
-SIGNOFF_STEPS := libraries eco-copy final-station scan-shift-probe signoff-station final-top check-bump-sources \
-  signoff-top final-eco signoff-eco checks-eco handoff scan-shift-eco four-state-eco
+SIGNOFF_STEPS := libraries final-station scan-shift-probe signoff-station final-top check-bump-sources \
+  signoff-top checks handoff scan-shift-final four-state
 
-signoff-step-final-station signoff-step-eco-copy: signoff-step-libraries
+signoff-step-final-station signoff-step-four-state: signoff-step-libraries
 signoff-step-scan-shift-probe signoff-step-signoff-station signoff-step-final-top: signoff-step-final-station
-signoff-step-check-bump-sources: signoff-step-final-top
-signoff-step-final-eco: signoff-step-final-top signoff-step-eco-copy
+signoff-step-check-bump-sources signoff-step-checks signoff-step-scan-shift-final: signoff-step-final-top
 signoff-step-signoff-top: signoff-step-final-top signoff-step-signoff-station
-signoff-step-signoff-eco: signoff-step-final-eco signoff-step-signoff-station
-signoff-step-checks-eco signoff-step-scan-shift-eco: signoff-step-final-eco
-signoff-step-handoff: signoff-step-checks-eco
-signoff-step-four-state-eco: signoff-step-eco-copy
+signoff-step-handoff: signoff-step-checks
 
 .PHONY: $(SIGNOFF_STEPS:%=signoff-step-%)
 $(SIGNOFF_STEPS:%=signoff-step-%):

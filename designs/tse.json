@@ -74,8 +74,8 @@
       "+test=exchange +cases=tests/cases",
       "+test=table_stuck +cases=tests/cases",
       "+test=core_reset +cases=tests/cases",
-      "+test=apb_reset +cases=tests/cases",
-      "+test=both_resets +cases=tests/cases",
+      "+test=apb_reset_table +cases=tests/cases +pclk_half_ps=1000",
+      "+test=apb_reset_table +cases=tests/cases +pclk_half_ps=5000",
       "+test=registers +cases=tests/cases",
       "+test=random +cases=tests/cases",
       "+test=frame_errors +cases=tests/cases"

@@ -421,15 +421,15 @@ synchronizer in its own domain.
      - before the resets are asserted
    * - 2
      - assert ``rst_n`` and ``presetn``
-     - each at least 4 ``pclk`` periods (40 ns, 45 ``clk`` cycles)
+     - each at least 4 ``pclk`` periods and 4 ``clk`` periods (40 ns)
    * - 3
-     - release ``presetn``
-     - the first APB transfer accepted starts at the fifth ``pclk`` edge
-       after the rise
-   * - 4
      - release ``rst_n``
      - the first segment accepted is the one sampled at the fifth ``clk``
        edge after the rise
+   * - 4
+     - release ``presetn``, at the same time or later
+     - the first APB transfer accepted starts at the fifth ``pclk`` edge
+       after the rise
    * - 5
      - load both tables of every station and the thresholds over APB
      - 768 transfers a station
@@ -438,8 +438,11 @@ synchronizer in its own domain.
      - the same cycle in every wheel
 
 The ``rst_n`` length lets the APB side see the core reset and drop a pending
-request before the core side leaves reset. That takes up to 3 ``pclk``
-edges, and the core side needs 3 ``clk`` edges to see the request low. From
+request before the core side leaves reset. That takes up to 4 ``pclk``
+edges, and the core side needs 3 ``clk`` edges to see the request low. The
+core side leaves reset first, because the APB side reads the core as out of
+reset for two ``pclk`` cycles after its own reset ends (Interface, Reset
+lengths). From
 the third ``clk`` edge after ``rst_n`` falls the segment inputs are ignored,
 and ``trk_valid`` and the exchange valid bits are low. While ``rst_n`` is
 low a core-domain APB access completes at once with ``apb_pslverr``.

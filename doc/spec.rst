@@ -460,9 +460,17 @@ The core reset state is synchronized into ``pclk`` and the APB reset state
 into ``clk``. While the core is in reset an access to a core-domain address
 completes at once with ``apb_pslverr``, and a pending one is completed so.
 An operation that ``cfg_sequencer`` has copied completes within its bound
-even if ``presetn`` falls, but its acknowledge is dropped. ``rst_n`` must be
-held low for at least 4 ``pclk`` periods (40 ns) and ``presetn`` for at least
-4 ``pclk`` periods, with both clocks running.
+even if ``presetn`` falls, but its acknowledge is dropped. A core-domain
+access that starts after ``presetn`` is served once that operation has
+ended.
+
+``rst_n`` and ``presetn`` must each be held low for at least 4 ``pclk``
+periods and at least 4 ``clk`` periods (40 ns at the design clocks), with
+both clocks running. Each length puts every register of its own domain in reset and lets
+the other domain act on the reset before it ends. Where both resets are low
+at the same time, the core side must leave reset before the APB side or at
+least two ``pclk`` cycles after it. The derivation is in Interface (Reset
+lengths).
 
 
 Floorplan
