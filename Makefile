@@ -64,7 +64,7 @@ STATION_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 STATION_SDC := constraints/tse_station.func.sdc
 OPENROAD_COMMON := flow/common/platform.tcl flow/common/read_design.tcl
 ROUTING_TCL := flow/common/routing.tcl
-SCAN_TCL := flow/common/scan.tcl
+SCAN_TCL := flow/common/scan.tcl flow/common/spare_cells.tcl
 STATION_ENV = DESIGN=tse_station REPORT_DIR=$(STATION)/reports SDC=$(STATION_SDC)
 
 define run_stage
@@ -72,11 +72,14 @@ define run_stage
 	$(1) > $(STATION)/logs/$(2).log 2>&1 || { tail -20 $(STATION)/logs/$(2).log; exit 1; }
 endef
 
+# SELECT_COPIES overrides the partition's edge-10 register sets for a trial
+SELECT_COPIES ?=
+
 $(STATION)/synth.stamp: FORCE
-	$(call stamp,$(STATION_RTL) flow/tse_station/synth.tcl flow/common/platform.tcl,$(FLAVOURS) $(ABC_TARGET))
+	$(call stamp,$(STATION_RTL) flow/tse_station/synth.tcl flow/common/platform.tcl,$(FLAVOURS) $(ABC_TARGET) $(SELECT_COPIES))
 
 $(STATION)/1_synth.v: $(STATION)/synth.stamp | $(LIBERTY)
-	$(call run_stage,$(STATION_ENV) NETLIST=$@ TMPDIR=/tmp WINDOW_DEPTH= ABC_TARGET=$(ABC_TARGET) \
+	$(call run_stage,$(STATION_ENV) NETLIST=$@ TMPDIR=/tmp WINDOW_DEPTH= SELECT_COPIES=$(SELECT_COPIES) ABC_TARGET=$(ABC_TARGET) \
 	  RTL_FILES="$(STATION_RTL)" $(YOSYS) -c flow/tse_station/synth.tcl,1_synth)
 
 $(STATION)/floorplan.stamp: $(STATION)/1_synth.v FORCE
@@ -235,6 +238,11 @@ early-top:
 early-top-run: $(TOP_NETLIST) $(STATION_LEF) $(STATION_LIBS) $(SRAM_POWER_VIEWS)
 	$(SIGNOFF) run signoff/tse.toml --early $< -D views=$(STATION_VIEWS) --out $(BUILD)/signoff/tse.early
 
+# outline, pins and partitions of the placed top
+.PHONY: check-floorplan-top
+check-floorplan-top: $(TSE_BUILD)/4_place.odb
+	DATABASE=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(TSE_BUILD)/logs/check_floorplan.log | grep -E '^(pass|FAIL|note)'
+
 # The top's supply feed points at the bump sites, for sign-off's ir check.
 # The file is committed; make signoff regenerates it and stops on a difference.
 BUMP_SOURCES := signoff/tse.bumps.toml
@@ -256,9 +264,9 @@ pictures: | $(LIBERTY)
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TSE_BUILD)/picture.txt runs/top_final.png 400 --partition $(STATION)/picture.txt
 
 # testbench and reference model; the bench's runs are those of the
-# sign-off design description
+# sign-off design description and the case that runs beside them
 BENCH_TESTS := $(shell $(PYTHON) -c 'import json; print(" ".join(dict.fromkeys(a.split()[0][6:] \
-  for a in json.load(open("$(TSE_DESIGN)"))["bench"]["plusargs"])))')
+  for a in json.load(open("$(TSE_DESIGN)"))["bench"]["plusargs"])))') frame_error_flight
 -include tb/bench.mk
 
 model:

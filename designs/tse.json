@@ -25,7 +25,8 @@
     "rtl/track_ranker.sv",
     "rtl/tse.sv",
     "rtl/tse_station.sv",
-    "rtl/wheel_exchange.sv"
+    "rtl/wheel_exchange.sv",
+    "rtl/window_select.sv"
   ],
   "inc": [],
   "clocks": [

@@ -10,6 +10,7 @@
     "rtl/extrap_lookup.sv",
     "rtl/predictor.sv",
     "rtl/candidate_store.sv",
+    "rtl/window_select.sv",
     "rtl/matcher.sv",
     "rtl/sram_align.sv",
     "rtl/sram_extrap.sv",

@@ -10,6 +10,7 @@ VIEW_CORNERS := SS TT FF
 PARTITION_HANDOFF := $(addprefix $(HANDOFF_PARTITION)/tse_station,.lef $(VIEW_CORNERS:%=_%.lib) .gds .v .spef .func.sdc .shift.sdc)
 TOP_HANDOFF := $(addprefix $(HANDOFF_TOP)/tse,.lef $(VIEW_CORNERS:%=_%.lib) .gds .v .spef .func.sdc .shift.sdc)
 TABLE_HANDOFF := $(addprefix $(HANDOFF_DIR)/,insertion_delay.csv clock_insertion.txt partition_budgets.csv partition_budgets.txt)
+SPARE_HANDOFF := $(HANDOFF_PARTITION)/spare_cells.csv $(HANDOFF_TOP)/spare_cells.csv
 
 define copy_view
 	@mkdir -p $(@D)
@@ -57,6 +58,16 @@ $(HANDOFF_TOP)/tse.spef: $(TOP_SPEF)
 $(HANDOFF_TOP)/%.sdc: constraints/%.sdc
 	$(copy_view)
 
+# spare cells of each level, with master and place in that level's
+# coordinates
+$(HANDOFF_PARTITION)/spare_cells.csv: $(STATION_DATABASE) scripts/list_spare_cells.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< OUTPUT=$@ $(OPENROAD_RUN) scripts/list_spare_cells.tcl
+
+$(HANDOFF_TOP)/spare_cells.csv: $(TOP_DATABASE) scripts/list_spare_cells.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< OUTPUT=$@ $(OPENROAD_RUN) scripts/list_spare_cells.tcl
+
 # flat tables over both levels, from the checks that write them
 # The insertion table of make checks serves when it is newer than both
 # layouts, which saves its two flat sessions.
@@ -71,7 +82,7 @@ $(HANDOFF_DIR)/partition_budgets.csv $(HANDOFF_DIR)/partition_budgets.txt &: par
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(CHECKS)/partition_budgets.csv $(CHECKS)/partition_budgets.txt $(HANDOFF_DIR)
 
-handoff: $(PARTITION_HANDOFF) $(TOP_HANDOFF) $(TABLE_HANDOFF)
+handoff: $(PARTITION_HANDOFF) $(TOP_HANDOFF) $(TABLE_HANDOFF) $(SPARE_HANDOFF)
 	@{ echo "tse hand-off views"; \
 	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ', with local changes')"; \
 	  echo "written $$(date -u '+%Y-%m-%d %H:%M UTC')"; \

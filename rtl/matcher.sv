@@ -1,37 +1,32 @@
 module matcher
   import tse_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 2
+  parameter int WINDOW_DEPTH = 2,
+  localparam int CANDIDATES = 6 * WINDOW_DEPTH
 ) (
   input  logic                          clk,
   input  logic                          reset_n,
   input  logic [EXT_W-1:0]              extrapolation,
   input  logic [PITCH_W-1:0]            sector_pitch,
   input  logic [THRESHOLD_W-1:0]        angle_threshold,
-  input  logic [1:0][WINDOW_DEPTH-1:0][SECTORS-1:0]                  entry_valid,
-  input  logic [1:0][WINDOW_DEPTH-1:0][SECTORS-1:0][TAG_W-1:0]       entry_tag,
-  input  logic [1:0][WINDOW_DEPTH-1:0][SECTORS-1:0][POS_W-1:0]       entry_position,
-  input  logic [1:0][WINDOW_DEPTH-1:0][SECTORS-1:0][ANG_W-1:0]       entry_angle,
-  input  logic [1:0][WINDOW_DEPTH-1:0][SECTORS-1:0][QUAL_W-1:0]      entry_quality,
-  input  logic [1:0][WINDOW_DEPTH-1:0][SECTORS-1:0][PRED_POS_W-1:0]  entry_inner,
+  input  logic                          select_live,
+  input  logic [SECTOR_W-1:0]           select_sector,
+  input  logic [CANDIDATES-1:0]                     selected_valid,
+  input  logic [CANDIDATES-1:0][TAG_W-1:0]          selected_tag,
+  input  logic [CANDIDATES-1:0][POS_W-1:0]          candidate_position,
+  input  logic [CANDIDATES-1:0][ANG_W-1:0]          candidate_angle,
+  input  logic [CANDIDATES-1:0][TAG_W-1:0]          candidate_tag,
+  input  logic [CANDIDATES-1:0][QUAL_W-1:0]         candidate_quality,
+  input  logic [CANDIDATES-1:0][PRED_POS_W-1:0]     candidate_inner,
   output logic [MAT_W-1:0]              match
 );
 
   localparam int GROUP = 2 * WINDOW_DEPTH;
-  localparam int CANDIDATES = 3 * GROUP;
   localparam int INDEX_W = $clog2(GROUP);
   localparam int DISTANCE_W = WINDOW_W;
   localparam int BOUND_W = PRED_POS_W + 1;
   localparam int ANGLE_BOUND_W = PRED_ANG_W + 1;
   localparam logic [SECTOR_W-1:0] LAST_SECTOR = SECTOR_W'(SECTORS - 1);
-
-  typedef struct packed {
-    logic [POS_W-1:0]      position;
-    logic [ANG_W-1:0]      angle;
-    logic [TAG_W-1:0]      tag;
-    logic [QUAL_W-1:0]     quality;
-    logic [PRED_POS_W-1:0] inner;
-  } window_t;
 
   typedef struct packed {
     logic [DISTANCE_W-1:0] distance;
@@ -70,9 +65,7 @@ module matcher
   logic [PRED_POS_W-1:0]        ext_position;
   logic [WINDOW_W-1:0]          ext_window;
   logic [PRED_ANG_W-1:0]        ext_angle;
-  logic [2:0][SECTORS-1:0]      order_select;
   logic [CANDIDATES-1:0]        take_part;
-  window_t [CANDIDATES-1:0]     selected;
   logic [BOUND_W-1:0]           prediction;
   logic [BOUND_W-1:0]           pitch;
   logic [BOUND_W-1:0]           width;
@@ -80,7 +73,6 @@ module matcher
   logic [2:0][BOUND_W-1:0]      order_high;
   logic [2:0][DISTANCE_W:0]     order_prediction_low;
   logic [CANDIDATES-1:0]        window_take_part;
-  window_t [CANDIDATES-1:0]     window_entry;
   logic [2:0][BOUND_W-1:0]      window_low;
   logic [2:0][BOUND_W-1:0]      window_high;
   logic [2:0][DISTANCE_W:0]     window_prediction_low;
@@ -129,56 +121,32 @@ module matcher
     ext_angle <= extrapolation[EXT_ANG_LSB +: PRED_ANG_W];
   end
 
-  // window select: order 0 is sector k, 1 is k-1, 2 is k+1
-  for (genvar sector = 0; sector < SECTORS; sector++) begin : decode
-    assign order_select[0][sector] = ext_sector == SECTOR_W'(sector);
-    assign order_select[1][sector] = previous_sector(ext_sector) == SECTOR_W'(sector);
-    assign order_select[2][sector] = next_sector(ext_sector) == SECTOR_W'(sector);
+  // Every register is unknown until the first reset, so the check below
+  // starts there. The flag starts at zero for that reason alone, and
+  // synthesis removes it with the check.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
   end
 
-  for (genvar order = 0; order < 3; order++) begin : select_order
-    for (genvar entry = 0; entry < WINDOW_DEPTH; entry++) begin : select_entry
-      for (genvar lane = 0; lane < 2; lane++) begin : select_lane
-
-        localparam int INDEX = order * GROUP + entry * 2 + lane;
-
-        logic                  selected_valid;
-        logic [TAG_W-1:0]      selected_tag;
-        logic [POS_W-1:0]      selected_position;
-        logic [ANG_W-1:0]      selected_angle;
-        logic [QUAL_W-1:0]     selected_quality;
-        logic [PRED_POS_W-1:0] selected_inner;
-        logic [TAG_W-1:0]      age;
-
-        always_comb begin
-          selected_valid = 1'b0;
-          selected_tag = '0;
-          selected_position = '0;
-          selected_angle = '0;
-          selected_quality = '0;
-          selected_inner = '0;
-          for (int sector = 0; sector < SECTORS; sector++) begin
-            selected_valid |= order_select[order][sector] & entry_valid[lane][entry][sector];
-            selected_tag |= {TAG_W{order_select[order][sector]}} & entry_tag[lane][entry][sector];
-            selected_position |= {POS_W{order_select[order][sector]}} & entry_position[lane][entry][sector];
-            selected_angle |= {ANG_W{order_select[order][sector]}} & entry_angle[lane][entry][sector];
-            selected_quality |= {QUAL_W{order_select[order][sector]}} & entry_quality[lane][entry][sector];
-            selected_inner |= {PRED_POS_W{order_select[order][sector]}} & entry_inner[lane][entry][sector];
-          end
-        end
-
-        // an entry takes part when its crossing is one of the last D
-        assign age = ext_tag - selected_tag;
-        assign take_part[INDEX] = ext_valid & selected_valid & (age < TAG_W'(WINDOW_DEPTH));
-
-        assign selected[INDEX].position = selected_position;
-        assign selected[INDEX].angle = selected_angle;
-        assign selected[INDEX].tag = selected_tag;
-        assign selected[INDEX].quality = selected_quality;
-        assign selected[INDEX].inner = selected_inner;
-
-      end
+  // valid extrapolations carry the window key
+  always_ff @(posedge clk) begin
+    if (reset_seen && reset_n && ext_valid) begin
+      assert (select_live && (ext_sector == select_sector));
     end
+  end
+
+  // an entry takes part when its crossing is one of the last D
+  for (genvar index = 0; index < CANDIDATES; index++) begin : take_check
+
+    logic [TAG_W-1:0] age;
+
+    assign age = ext_tag - selected_tag[index];
+    assign take_part[index] = ext_valid & selected_valid[index] & (age < TAG_W'(WINDOW_DEPTH));
+
   end
 
   // Each extrapolation's bounds are computed once, so that a candidate is
@@ -199,7 +167,7 @@ module matcher
   assign order_prediction_low[1] = prediction[DISTANCE_W:0] + pitch[DISTANCE_W:0];
   assign order_prediction_low[2] = prediction[DISTANCE_W:0] - pitch[DISTANCE_W:0];
 
-  // selected candidates and window bounds, edge 10
+  // window bounds, edge 10
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       window_take_part <= '0;
@@ -209,7 +177,6 @@ module matcher
   end
 
   always_ff @(posedge clk) begin
-    window_entry <= selected;
     window_low <= order_low;
     window_high <= order_high;
     window_prediction_low <= order_prediction_low;
@@ -230,8 +197,8 @@ module matcher
     logic [DISTANCE_W-1:0]           reverse;
     logic                            below;
 
-    assign position = BOUND_W'($signed(window_entry[index].position));
-    assign angle = ANGLE_BOUND_W'($signed(window_entry[index].angle));
+    assign position = BOUND_W'($signed(candidate_position[index]));
+    assign angle = ANGLE_BOUND_W'($signed(candidate_angle[index]));
 
     assign qualify[index] = window_take_part[index]
                           & (position >= $signed(window_low[ORDER]))
@@ -247,9 +214,9 @@ module matcher
 
     assign compared[index].distance = below ? reverse : difference[DISTANCE_W-1:0];
     assign compared[index].below = below;
-    assign compared[index].tag = window_entry[index].tag;
-    assign compared[index].quality = window_entry[index].quality;
-    assign compared[index].inner = window_entry[index].inner;
+    assign compared[index].tag = candidate_tag[index];
+    assign compared[index].quality = candidate_quality[index];
+    assign compared[index].inner = candidate_inner[index];
 
   end
 

@@ -1,7 +1,8 @@
 module tse_station
   import tse_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 1
+  parameter int WINDOW_DEPTH = 1,
+  parameter int SELECT_COPIES = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -35,6 +36,8 @@ module tse_station
   // verilator lint_on UNUSEDSIGNAL
   output logic [STATION_CHAINS-1:0] scan_out
 );
+
+  localparam int CANDIDATES = 6 * WINDOW_DEPTH;
 
   logic                          reset_n;
   logic [FRAME_W-1:0]            frame_count;
@@ -91,6 +94,16 @@ module tse_station
   logic [1:0][WINDOW_DEPTH-1:0][SECTORS-1:0][ANG_W-1:0]       entry_angle;
   logic [1:0][WINDOW_DEPTH-1:0][SECTORS-1:0][QUAL_W-1:0]      entry_quality;
   logic [1:0][WINDOW_DEPTH-1:0][SECTORS-1:0][PRED_POS_W-1:0]  entry_inner;
+
+  logic                                                       select_live;
+  logic [SECTOR_W-1:0]                                        select_sector;
+  logic [CANDIDATES-1:0]                                      selected_valid;
+  logic [CANDIDATES-1:0][TAG_W-1:0]                           selected_tag;
+  logic [SELECT_COPIES-1:0][CANDIDATES-1:0][POS_W-1:0]        candidate_position;
+  logic [SELECT_COPIES-1:0][CANDIDATES-1:0][ANG_W-1:0]        candidate_angle;
+  logic [SELECT_COPIES-1:0][CANDIDATES-1:0][TAG_W-1:0]        candidate_tag;
+  logic [SELECT_COPIES-1:0][CANDIDATES-1:0][QUAL_W-1:0]       candidate_quality;
+  logic [SELECT_COPIES-1:0][CANDIDATES-1:0][PRED_POS_W-1:0]   candidate_inner;
 
   // input registers, frame and checks, edge 1
   station_input u_input (
@@ -251,6 +264,36 @@ module tse_station
     .entry_inner        (entry_inner)
   );
 
+  // One window select serves the four matchers, because every valid
+  // extrapolation of a cycle comes from seeds of the same frame cycle.
+  // SELECT_COPIES sets its edge-10 registers: 4 is one set per matcher, 2
+  // one set per pair. One set per pair left the edge-10 paths of the placed
+  // partition 74 ps of slack at SS, against 111 ps with one per matcher.
+  window_select #(
+    .WINDOW_DEPTH       (WINDOW_DEPTH),
+    .COPIES             (SELECT_COPIES)
+  ) u_window (
+    .clk                (clk),
+    .reset_n            (reset_n),
+    .frame_live         (predict_write),
+    .frame_sector       (predict_sector),
+    .entry_valid        (entry_valid),
+    .entry_tag          (entry_tag),
+    .entry_position     (entry_position),
+    .entry_angle        (entry_angle),
+    .entry_quality      (entry_quality),
+    .entry_inner        (entry_inner),
+    .select_live        (select_live),
+    .select_sector      (select_sector),
+    .selected_valid     (selected_valid),
+    .selected_tag       (selected_tag),
+    .candidate_position (candidate_position),
+    .candidate_angle    (candidate_angle),
+    .candidate_tag      (candidate_tag),
+    .candidate_quality  (candidate_quality),
+    .candidate_inner    (candidate_inner)
+  );
+
   // matchers, edges 9 to 13
   assign ext_from[0] = ext_from_inner0;
   assign ext_from[1] = ext_from_inner1;
@@ -259,21 +302,26 @@ module tse_station
 
   for (genvar port = 0; port < 4; port++) begin : match_port
 
+    localparam int COPY = port * SELECT_COPIES / 4;
+
     matcher #(
-      .WINDOW_DEPTH (WINDOW_DEPTH)
+      .WINDOW_DEPTH       (WINDOW_DEPTH)
     ) u_matcher (
-      .clk             (clk),
-      .reset_n         (reset_n),
-      .extrapolation   (ext_from[port]),
-      .sector_pitch    (sector_pitch),
-      .angle_threshold (angle_threshold),
-      .entry_valid     (entry_valid),
-      .entry_tag       (entry_tag),
-      .entry_position  (entry_position),
-      .entry_angle     (entry_angle),
-      .entry_quality   (entry_quality),
-      .entry_inner     (entry_inner),
-      .match           (match[port])
+      .clk                (clk),
+      .reset_n            (reset_n),
+      .extrapolation      (ext_from[port]),
+      .sector_pitch       (sector_pitch),
+      .angle_threshold    (angle_threshold),
+      .select_live        (select_live),
+      .select_sector      (select_sector),
+      .selected_valid     (selected_valid),
+      .selected_tag       (selected_tag),
+      .candidate_position (candidate_position[COPY]),
+      .candidate_angle    (candidate_angle[COPY]),
+      .candidate_tag      (candidate_tag[COPY]),
+      .candidate_quality  (candidate_quality[COPY]),
+      .candidate_inner    (candidate_inner[COPY]),
+      .match              (match[port])
     );
 
   end

@@ -191,7 +191,13 @@ def swap_lists(chains, swap):
     return swapped
 
 
-# every named flop a scan flop of its netlist, and on one chain only
+# Spare cells start with this prefix (flow/common/spare_cells.tcl). Spare
+# flops have D, SI and SE tied and join no chain.
+SPARE_PREFIX = "spare_"
+
+
+# every named flop a functional scan flop of its netlist, on one chain only,
+# and every functional scan flop named
 def check_members(chains, netlists):
     pattern = re.compile(r"^\s*SDFH\w+\s+\\?(\S+)\s*\(", re.M)
     flops = {instance: set(pattern.findall(Path(netlist).read_text())) for instance, netlist in netlists.items()}
@@ -199,12 +205,21 @@ def check_members(chains, netlists):
     for scan_in, _, _, _, members in chains:
         for member in members:
             instance, name = member
+            where = f" of {instance}" if instance else ""
             if name not in flops[instance]:
-                where = f" of {instance}" if instance else ""
                 sys.exit(f"scan_shift: {scan_in} names {name}, which is no scan flop{where} in the netlist")
+            if name.startswith(SPARE_PREFIX):
+                sys.exit(f"scan_shift: {scan_in} names {name}, a spare flop{where}, which joins no chain")
             if member in seen:
                 sys.exit(f"scan_shift: {name} is named on two chains")
             seen.add(member)
+    for instance, names in flops.items():
+        spares = {name for name in names if name.startswith(SPARE_PREFIX)}
+        missing = sorted(name for name in names - spares if (instance, name) not in seen)
+        if missing:
+            where = f" of {instance}" if instance else ""
+            sys.exit(f"scan_shift: {len(missing)} scan flops{where} are on no chain, first {missing[0]}")
+        print(f"{instance or 'top'}: {len(names) - len(spares)} scan flops on the chains, {len(spares)} spare flops apart")
 
 
 def write_testbench(path, top, ports, chains, seed, swap):

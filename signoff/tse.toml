@@ -13,3 +13,12 @@ top_build = "build/tse"
 # is judged with the specification's 10 ns.
 [power]
 workload = "+test=workload +cases=tests/cases +pclk_half_ps=5000"
+
+# The bench allows twelve runs, and release 1.1's bench has twelve. The case
+# aimed at frame errors with extrapolations in flight runs beside it here,
+# and in make bench.
+[[extra_bench]]
+top = "tse_tb"
+files = ["tb/models/DFFASRHQNx1_ASAP7_75t_R.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram7_256x32.sv",
+         "tb/models/fakeram_256x64.sv", "tb/tse_tb.sv"]
+plusargs = ["+test=frame_error_flight +cases=tests/cases"]

@@ -48,3 +48,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# The bench allows twelve runs, and release 1.1's bench has twelve. The case
+# aimed at frame errors with extrapolations in flight runs beside it here,
+# and in make bench.
+[[extra_bench]]
+top = "tse_tb"
+files = ["rtl/apb_slave.sv", "rtl/bit_sync.sv", "rtl/cfg_bridge.sv", "rtl/cfg_sequencer.sv", "rtl/match_collect.sv",
+         "rtl/reset_sync.sv", "rtl/seg_input.sv", "rtl/track_builder.sv", "rtl/track_output.sv", "rtl/track_ranker.sv",
+         "rtl/tse.sv", "rtl/wheel_exchange.sv", "tb/models/DFFASRHQNx1_ASAP7_75t_R.sv",
+         "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram7_256x32.sv", "tb/models/fakeram_256x64.sv", "tb/tse_tb.sv"]
+plusargs = ["+test=frame_error_flight +cases=tests/cases"]

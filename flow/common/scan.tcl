@@ -1,3 +1,5 @@
+source flow/common/spare_cells.tcl
+
 proc scan_signal_inputs {inst} {
   set inputs {}
   foreach iterm [$inst getITerms] {
@@ -259,10 +261,12 @@ proc scan_stitch {chains report} {
   set micron [$block getDbUnitsPerMicron]
   array unset ::scan_roots
 
-  # scan flops by clock port
+  # Scan flops by clock port. Spare flops join no chain: their D, SI and SE
+  # are tied, so that a metal-only change can take one without breaking a
+  # chain.
   set domains {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match $::spare_prefix* [$inst getName]]} {
       continue
     }
     if {[[$inst findITerm SI] getNet] ne "NULL"} {

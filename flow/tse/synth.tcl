@@ -29,6 +29,9 @@ foreach name [lsort -unique $parameters] {
 }
 hierarchy -check -top $design
 
+# assertions are for simulation only
+chformal -remove
+
 # every spine unit stays a module of its own, so that placement finds its
 # cells by instance name
 setattr -mod -set keep_hierarchy 1 A:!liberty_cell

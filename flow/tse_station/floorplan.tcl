@@ -42,16 +42,17 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization is 54% on the final layout. Scan replaces every flop with its
-# SDFH twin. On the routed partition the tree, hold buffers, repair and taps
-# added 12.2% to the scan netlist (5,674 um2 of cells and taps from 5,059).
-# The core takes 12.4%, which with the margins below fills the 14,950 um2
-# outline.
+# SDFH twin. On the routed 1.1 partition the tree, hold buffers, repair and
+# taps added 615 um2 to the 5,059 um2 scan netlist, mostly in proportion to
+# its 6,302 flops. The same per flop over the smaller netlist is 13.8%, so
+# the core takes 14%. Spare cells add 1% of the final cells.
 set target_utilization 0.54
-set repair_growth 0.124
+set repair_growth 0.14
+set spare_share 0.01
 set scan_flop [$db findMaster SDFHx1_ASAP7_75t_$primary_tag]
 set plain_flop [$db findMaster DFFHQNx1_ASAP7_75t_$primary_tag]
 set scan_area [expr {$flops * ([master_area $scan_flop] - [master_area $plain_flop])}]
-set final_cell_area [expr {($cell_area + $scan_area) * (1 + $repair_growth)}]
+set final_cell_area [expr {($cell_area + $scan_area) * (1 + $repair_growth) * (1 + $spare_share)}]
 
 # sram column order, lane 0 (first by name) south
 set alignment {}

@@ -10,6 +10,9 @@ foreach pattern $dont_use {
 }
 set block [ord::get_db_block]
 
+source flow/common/spare_cells.tcl
+place_spare_cells clk $reports/spare_cells.txt
+
 # global placement, with room in each bin for scan, tree and hold buffers
 global_placement -timing_driven -density 0.62
 

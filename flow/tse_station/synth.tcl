@@ -17,8 +17,14 @@ set slang_args [list -D SYNTHESIS --keep-hierarchy --top $design]
 if {$::env(WINDOW_DEPTH) ne ""} {
   lappend slang_args -G WINDOW_DEPTH=$::env(WINDOW_DEPTH)
 }
+if {[info exists ::env(SELECT_COPIES)] && $::env(SELECT_COPIES) ne ""} {
+  lappend slang_args -G SELECT_COPIES=$::env(SELECT_COPIES)
+}
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
+
+# assertions are for simulation only
+chformal -remove
 
 # every unit stays a module of its own, so its cells keep its name
 setattr -mod -set keep_hierarchy 1 A:!liberty_cell
