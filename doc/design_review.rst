@@ -7,9 +7,12 @@ of failure, and in a fourth reading with no set focus. A second reading of the
 plan added the cases S1 to S6. Every row of the first three tables held for
 the plan as it then stood, and its fix is in the specification. Findings that
 the review called lesser, or answered with a statement in the specification,
-are listed as minor (L1 to L10). The last table holds the cases found during
+are listed as minor (L1 to L10). The closure table holds the cases found during
 closure (C1 to C15), each from a run record or, where the row says so,
-from reading the RTL. The last column names the bench
+from reading the RTL. The plan of release 1.2 was reviewed in the same way,
+and its findings are S0 to S4 of that release, cited elsewhere as 1.2-S0
+to 1.2-S4 so that they are not taken for the second reading's S1 to S6.
+The last column names the bench
 run (``+test=NAME``) or the flow run that covers each row.
 
 Ordinary operation
@@ -501,6 +504,96 @@ Closure
      - None; the specified ``pclk`` is 11 ``clk`` periods. Keeping the held
        command through ``presetn`` would remove it.
      - open; the bench runs ``pclk`` at 2 ns and 10 ns
+
+Release 1.2
+-----------
+
+Release 1.2 gives each partition one window select in place of the four
+matchers' own, derives both outlines again and adds spare cells at both
+levels. One reading with the requirements, the plan of the release and the
+released specification and RTL looked for faults of every kind. It found
+that the central claim holds: every valid extrapolation that reaches a
+partition in one cycle carries the same sector and tag, so one select can
+serve all four matchers. Each extrapolation runs from the sending
+partition's output register (edge 8) straight to the receiving partition's
+input register (edge 9), with no spine register between, and carries its
+seed's own sector and tag. A seed is accepted only in the frame cycle of
+its sector, and every station counts frames through the same registers.
+MB1 and MB4 receive only invalid extrapolations on the side without a
+neighbour, and sectors 0 and 11 wrap through the same decode. The claim
+holds under the condition S0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S0
+     - A select keyed on a frame count taken again from the counter parts
+       from the extrapolations in flight after an early rising
+       ``seg_frame`` (a frame error). The counter restarts, while
+       extrapolations of the old frame still arrive at edge 9 and are then
+       compared with the wrong sectors.
+     - condition
+     - The key is the frame count of edge 1, carried through registers to
+       the select's edge beside the seeds, never taken again from the
+       counter.
+     - ``frame_error_flight`` (a frame error at every offset while
+       extrapolations are in flight) and the assertion in
+       ``matcher.sv`` that every valid extrapolation of a cycle
+       carries the select's sector, checked in every bench run at both
+       levels; still to run
+   * - S1
+     - Spare flops with a tied clock and on no chain fail the placement
+       stage's check for unclocked registers, the floorplan check's rule
+       that every flop is a scan flop, and the insertion table's rule that
+       every flop clock pin has a clock. The requirements ask for full
+       scan.
+     - serious
+     - Spare flops are scan flop cells on an ungated leaf of ``clk``, with
+       D, SI and SE tied, on no chain. The project's scan checks count them
+       apart by their instance prefix, with the reason written, and every
+       functional flop must still be on a chain.
+     - CI's floorplan and scan check (``make check-floorplan``) and the
+       placement stage at both levels, and the insertion table of ``make
+       checks`` listing the spare flops as sinks; still to run
+   * - S2
+     - The spine's routing count left out the diagonal MB2 to MB3 link:
+       172 nets of about 175 um each way inside the spine, about 17% over
+       the 1,040 nets counted. They are the top's longest wires, with a
+       256 ps budget, and run where the track builder is to be spread.
+     - serious
+     - The count includes the link, the clock trunk, resets and scan at
+       the densest row, and tracks are kept for the link.
+     - global route overflow and the MB2 to MB3 link's slack at the first
+       top placement; still to run
+   * - S3
+     - The count of M7 pins ignored the top's M7 straps (0.544 um pairs at
+       10.8 um pitch), which block about 15% of any M7 edge.
+     - minor
+     - Pins are counted on free M7 tracks only, or the strap offset is
+       moved clear of the pin sections.
+     - the floorplan check of the top's pin layers and sides, and detailed
+       routing with no pin-access error; still to run
+   * - S4
+     - The plan moved the candidates by the pitch before edge 10, where the
+       1.1 matcher registers the raw entries and moves the bounds. One
+       edge-10 register set for all four matchers would drive 16 comparator
+       inputs per position bit across four groups 40 to 60 um apart (about
+       20 fF), a buffer stage of 20 to 30 ps at SS against the released
+       partition's +14.9 ps, and synthesis cannot copy registers from placed
+       timing.
+     - minor
+     - The bounds stay moved. The edge-10 registers are written in the RTL,
+       one set per matcher or one per pair of matchers, and the set is
+       chosen from the first placed partition.
+     - placed timing of the partition at SS with the edge-10 to edge-11
+       paths listed, which chooses one set per matcher or per pair; still
+       to run
 
 Limitations kept
 ----------------

@@ -297,6 +297,43 @@ A matched candidate's inner prediction is returned unmoved in the match
 record, with its sector offset. For an MB3 candidate it is the track's MB2
 position estimate.
 
+Window select
+~~~~~~~~~~~~~
+
+Each partition decodes the window once, and one select serves all four
+matchers. For every candidate it picks one of the 12 sectors' slots, which
+gives the entries of sectors ``k``, ``k-1`` and ``k+1``, both lanes and all
+D entries (six at D = 1). Its key is the frame count of edge 1, carried
+through registers beside the seeds to edge 9, where the matchers' port
+registers take the extrapolations. In frame cycles 12 to 27 the key selects
+no entry. Releases 1.0 and 1.1 had a select in each matcher, keyed on the
+sector field of its own extrapolation.
+
+One key serves every extrapolation because every valid extrapolation that
+reaches a partition in one cycle carries the same sector and tag. A seed is
+accepted only when its sector equals the frame count, every station counts
+frames through the same registers, and an extrapolation runs from the
+sending partition's output register (edge 8) straight to the receiving
+partition's input register (edge 9). The key is never taken again from the
+frame counter, because a frame error restarts the counter while
+extrapolations of the old frame are still in flight (Design review, 1.2-S0).
+An RTL assertion, checked in every bench run, states that every valid
+extrapolation of a cycle carries the select's sector. An invalid
+extrapolation meets the same window and gives no match.
+
+Each matcher keeps its own tag check, window bounds, comparators and
+nearest-match tree. It moves the bounds by the pitch rather than the
+candidates, so no adder follows the select: a candidate of sector ``k-1``
+lies within the window when ``pred_pos + pitch - window <= position <=
+pred_pos + pitch + window``, which is the rule above. The selected entries
+are registered at edge 10, in one set per matcher or in one set per pair of
+matchers (Design review, 1.2-S4). One set serves each pair, matchers 0
+and 1 (from the inner neighbour) and 2 and 3 (from the outer one). On the
+first placed partition at SS the edge-10 to edge-11 paths kept 74 ps of
+slack with one set per pair and 111 ps with one per matcher, against 32 ps
+for the partition's worst path, and the pair saves 1,129 cells (*Release
+1.2: window select*).
+
 Track building
 --------------
 
@@ -391,8 +428,8 @@ Edge      Register
 6         extrapolation SRAM samples its address; store entry written
 7         extrapolation word registered
 8         prediction, partition output register; store inner prediction
-9         neighbour partition input register
-10        window select (moved candidates)
+9         neighbour partition input register, window key
+10        selected entries and moved window bounds
 11        comparators
 12        nearest-match tree, first half
 13        nearest-match tree, partition output register (``mat_out``, ``seed_out``)
@@ -492,8 +529,10 @@ Instance    Station Origin (um)       Orientation
 ``u_mb4``   MB4     127.750, 175.296  MY
 =========== ======= ================= ===========
 
-The spine runs from x = 87.750 um to 127.750 um over the whole height, and
-only the spine has rows. Its core stops four rows (1.080 um) short of the
+The origins above are those of releases 1.0 and 1.1, in which the spine
+runs from x = 87.750 um to 127.750 um. Release 1.2 places the partitions at
+the width derived in Sizes. The spine runs over the whole height, and only
+the spine has rows. Its core stops four rows (1.080 um) short of the
 south and north edges, since the power grid generator drops vias that reach
 the die's edge. The channel between the two rows is 4.926 um wide. A
 partition abuts the spine, with no channel between them.
@@ -510,7 +549,8 @@ pin on an M4 track. Abutted, the wire to the lowest pin of the upper SRAM
 broke the M4 spacing to the lower SRAM's obstruction. Rows are cut 2 um
 around the column, which keeps cells off the SRAM pins and leaves room for
 their hold buffers. Taps stand every 25 um, inside the kit's 30 um. The
-candidate store and the matchers lie between the SRAM column and the ports.
+candidate store, the window select and the matchers lie between the SRAM
+column and the ports.
 
 Every port is an M4 pin of 0.240 by 0.024 um on the east edge of the R0
 outline, each bus lowest bit first. The clock pin sits on the M4 track
@@ -565,9 +605,9 @@ M6 over the whole outline.
 Spine and top
 ~~~~~~~~~~~~~
 
-The top's pins lie within the spine's width, on M5 on the south and north
-edges, at least two tracks (0.096 um) apart and 0.5 um clear of the
-partition edges. The ports of each section keep the order given, each bus in
+In releases 1.0 and 1.1 the top's pins lie within the spine's width, at
+the sections given below, on M5 on the south and north edges, at least two
+tracks (0.096 um) apart and 0.5 um clear of the partition edges. The ports of each section keep the order given, each bus in
 bit order. Each partition's segments enter on its own side of the clock pin.
 
 .. list-table::
@@ -642,14 +682,19 @@ Sizes
 ~~~~~
 
 The requirements estimated 26,000 cells for a partition and 13,000 for the
-spine. A partition holds about 33,000 at the smallest window depth, because
-each of the four matchers selects its six candidates from all 24 store slots
-(the matchers are 72% of the partition at D = 1). The spine holds about
-30,000, most of it the track builder. Its transitive merge (Design review,
-R5) and its cross-cycle merge (R2 and S2) came after the estimate, and they
-compare the references of every pair of candidates, and of every held and
-new group, in each station. The outline is sized from the netlist, and the
-SRAM column sets the partition's height.
+spine. In releases 1.0 and 1.1 a partition held about 33,000 at the
+smallest window depth, because each of the four matchers selected its six
+candidates from all 24 store slots (the matchers were 72% of the partition
+at D = 1). The spine holds about 30,000, most of it the track builder. Its
+transitive merge (Design review, R5) and its cross-cycle merge (R2 and S2)
+came after the estimate, and they compare the references of every pair of
+candidates, and of every held and new group, in each station. The outline
+is sized from the netlist, and the SRAM column sets the partition's height.
+
+Releases 1.0 and 1.1
+^^^^^^^^^^^^^^^^^^^^
+
+Both releases were built at these sizes.
 
 .. list-table::
    :header-rows: 1
@@ -712,6 +757,102 @@ The utilization on the final layout is then (5,674 + 2,107) / 14,433 um2 of
 core, 53.9%. Sign-off holds the partition's die to 14,950 um2 and the top's
 to 74,500 um2. With the 20-site margins of the first sizing the same cells
 filled 54.04% of a 85.590 um core.
+
+Release 1.2
+^^^^^^^^^^^
+
+Release 1.2 shares one window select among the four matchers (Window
+select). Its partition was sized before its RTL was written, from
+syntheses of the 1.1 sources (commit 0c23135) and of edited copies of them,
+each with the partition's synthesis script at D = 1 (LVT and RVT, ABC
+target 540 ps). Areas are Liberty cell areas without the SRAMs. Where the
+edge-10 registers make a difference, the value for one set per pair of
+matchers follows in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Item
+     - Value
+     - Derivation
+   * - partition of 1.1
+     - 32,930 cells, 4,599 um2
+     - synthesized again, the count of *Window depth from the first
+       synthesis*; Yosys's total of 6,663 um2 holds the SRAMs at their
+       Liberty area (2,064 um2)
+   * - matcher of 1.1
+     - 5,907 cells, 810.0 um2
+     - inside the partition; synthesized alone, 5,951 cells and 811.9 um2
+   * - matcher without its select
+     - 3,765 cells, 545.5 um2
+     - synthesized alone, with the six selected entries as inputs and its
+       tag check, edge-10 registers, bounds, comparators and nearest-match
+       tree kept
+   * - the select's share
+     - 2,186 cells, 266.5 um2
+     - the difference of the two, 37% of the matcher's cells; the select
+       synthesized alone is 2,295 cells and 278.6 um2
+   * - partition cells
+     - 26,753 (25,869)
+     - 32,930 less three selects is 26,372. Synthesized whole, with the
+       one select, four matchers without their own and a key of two
+       registers beside the seeds' (20 cells), the partition is 26,753: the
+       select takes 2,603 cells there, since it drives four matchers, and a
+       matcher 3,707. A matcher without its edge-10 registers is 3,220
+       cells (545 fewer), so one set per pair gives 25,282 by difference
+       and 25,869 synthesized whole.
+   * - synthesized area
+     - 3,807 um2 (3,641)
+     - with 6,312 flops (5,772)
+   * - scan netlist
+     - 4,267 um2 (4,062)
+     - 460 um2 (421) for the scan twins, 0.0729 um2 a flop (SDFHx1 over
+       DFFHQNx1)
+   * - final cells and taps
+     - 4,864 um2 (4,631)
+     - 14% over the scan netlist. On the routed 1.1 partition the tree,
+       hold buffers, repair and taps added 615 um2 to 5,059 um2 with 6,302
+       flops (*Partition at its 14,950 um2 outline*). They follow the flop
+       count, which hardly falls, so the same growth per flop is 13.8% of
+       the smaller netlist, where 1.0 and 1.1 took 12.4%
+   * - spare cells
+     - 49 um2 (46)
+     - 1% of the final cells
+   * - SRAM area
+     - 2,107 um2
+     - unchanged
+   * - core at 54%
+     - 13,000 um2 (12,563)
+     - (4,864 + 49 + 2,107) / 0.54
+   * - core height
+     - 168.210 um
+     - unchanged, 623 rows set by the SRAM column
+   * - core width
+     - 77.328 um (74.736)
+     - the core over its height, rounded up to 1,432 sites (1,384)
+   * - partition die
+     - 79.272 x 170.370 um, 13,506 um2 (76.680 x 170.370 um, 13,064 um2)
+     - die margins as in 1.0, 0.972 um east and west and 1.080 um north
+       and south of the core
+   * - east edge
+     - 865 pins over 170.370 um
+     - unchanged, with the same order and spacing rules
+   * - spine width
+     - still to be derived
+     -
+   * - top die
+     - still to be derived
+     -
+
+The first synthesis of the 1.2 RTL, with one set of edge-10 registers per
+pair, gave 25,631 cells and 3,654.5 um2 with 5,772 flops (*Release 1.2:
+window select*). The floorplan sizes the outline from that netlist by the
+rows above: 420.8 um2 of scan twins, 4,692.3 um2 of final cells with the
+spares, and a core of 74.898 x 168.210 um (1,387 sites) in a die of 76.842 x
+170.370 um, 13,092 um2. That die is the project's goal for the partition,
+under the locked ceiling of 14,950 um2. The first routed partition measures
+the growth again.
 
 Clocking
 --------
