@@ -524,14 +524,13 @@ ports face the spine in the same vertical order.
 Instance    Station Origin (um)       Orientation
 =========== ======= ================= ===========
 ``u_mb1``   MB1     0.000, 0.000      R0
-``u_mb2``   MB2     127.750, 0.000    MY
+``u_mb2``   MB2     113.292, 0.000    MY
 ``u_mb3``   MB3     0.000, 175.296    R0
-``u_mb4``   MB4     127.750, 175.296  MY
+``u_mb4``   MB4     113.292, 175.296  MY
 =========== ======= ================= ===========
 
-The origins above are those of releases 1.0 and 1.1, in which the spine
-runs from x = 87.750 um to 127.750 um. Release 1.2 places the partitions at
-the width derived in Sizes. The spine runs over the whole height, and only
+The spine runs from x = 76.842 um to 113.292 um (87.750 um to 127.750 um in
+releases 1.0 and 1.1), over the whole height, and only
 the spine has rows. Its core stops four rows (1.080 um) short of the
 south and north edges, since the power grid generator drops vias that reach
 the die's edge. The channel between the two rows is 4.926 um wide. A
@@ -605,53 +604,80 @@ M6 over the whole outline.
 Spine and top
 ~~~~~~~~~~~~~
 
-In releases 1.0 and 1.1 the top's pins lie within the spine's width, at
-the sections given below, on M5 on the south and north edges, at least two
-tracks (0.096 um) apart and 0.5 um clear of the partition edges. The ports of each section keep the order given, each bus in
-bit order. Each partition's segments enter on its own side of the clock pin.
+The top's pins lie within the spine's width on its south and north edges,
+on M5 and M7, each on every second track of its layer and spread evenly
+over its section, 0.5 um clear of the partition edges. An M7 pin stands
+only on a track whose centre is at least 0.088 um (the wide-metal spacing
+and half a pin) from an M7 strap. The ports of each section keep the order
+given, each bus in bit order from west to east, and M5 and M7 pins
+alternate as the free tracks fall. Each partition's segments enter on its
+own side of the clock pin. An M5 pin is 0.024 by 0.084 um and an M7 pin
+0.032 by 0.072 um, the least lengths that meet each layer's minimum area.
+Releases 1.0 and 1.1 placed every pin on M5 in a 40 um spine.
+
+The sections are given from the spine's west edge, which lies at the
+partition's width.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 22 60 10
+   :widths: 8 20 52 10 10
 
    * - Edge
-     - Section (x, um)
+     - Section (um)
      - Ports
      - Pins
+     - M5 / M7
    * - south
-     - 88.250 to 107.250
+     - 0.500 to 17.746
      - ``seg_mb1_0``, ``seg_mb1_1``, ``seg_mb3_0``, ``seg_mb3_1``,
        ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``
      - 186
+     - 115 / 71
    * - south
-     - 107.750
-     - ``clk``, a 0.024 by 0.240 um M5 pin at the spine's centre
+     - 18.246
+     - ``clk``, a 0.024 by 0.240 um M5 pin on the M5 track nearest the
+       spine's centre
      - 1
+     - 1 / 0
    * - south
-     - 108.250 to 127.250
+     - 18.746 to 35.950
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``pclk``,
        ``presetn``, ``rst_n``, ``seg_frame``, ``scan_en``, ``test_mode``,
        ``scan_in``, ``scan_out``, ``seg_mb4_0``, ``seg_mb4_1``,
        ``seg_mb2_0``, ``seg_mb2_1``
      - 188
+     - 117 / 71
    * - north
-     - 88.250 to 102.546
+     - 0.500 to 12.957
      - ``xch_w_in``, ``xch_w_out``
      - 128
+     - 81 / 47
    * - north
-     - 102.546 to 112.954
+     - 13.457 to 22.994
      - ``trk_valid``, ``trk_data0``, ``trk_data1``
      - 98
+     - 58 / 40
    * - north
-     - 112.954 to 127.250
+     - 23.494 to 35.950
      - ``xch_e_out``, ``xch_e_in``
      - 128
+     - 76 / 52
 
-The spine's units are placed in regions found by instance name. Each region
-is as tall as its unit's cells need at half density over the spine's width,
-which leaves room for the repair buffers, scan flops and clock tree that join
-it later, and regions stay 5 um apart.
+Each north section is as wide as its share of the north pins. The M5 and M7
+counts are those of the first 1.2 floorplan, on the 1.1 partition; the
+straps lie at fixed places in the die, so they shift by a pin or two with
+the partition's width.
+
+The spine's units are placed in regions found by instance name. The input
+side sits at the south end and the output side, with the ranker, at the
+north end, beside their pins, and both regions reach the die's edge, so that
+the port buffers beside the pins join them. Match collection, track building
+and the sequencer fill the rows between, so that the track builder spreads
+over the spine's height between the two rows' match pins and leaves tracks
+for the nets that run along the spine. Every region is sized to the same
+fill of its rows, regions stay 5 um apart, and global placement aims at a
+density a fifth above that fill.
 
 .. list-table::
    :header-rows: 1
@@ -663,20 +689,74 @@ it later, and regions stay 5 um apart.
    * - south
      - ``u_seg_input``, ``u_apb_slave``, ``u_cfg_bridge``, ``u_core_reset``,
        ``u_apb_reset``
-     - against the south edge, beside the input pins
-   * - config
-     - ``u_cfg_sequencer``
-     - centred on the partitions' ``cfg_*`` pins
+     - from the south edge, beside the input pins
    * - tracks
-     - ``u_match_collect``, ``u_track_builder``, ``u_track_ranker``
-     - centred on the partitions' ``mat_out`` and ``seed_out`` pins
+     - ``u_match_collect``, ``u_track_builder``, ``u_cfg_sequencer``
+     - every row between the other two
    * - north
-     - ``u_wheel_exchange``, ``u_track_output``
-     - against the north edge, beside the output pins
+     - ``u_wheel_exchange``, ``u_track_output``, ``u_track_ranker``
+     - to the north edge, beside the output pins
+
+A region that crosses the centre of the clock H takes a tap at each of its
+ends, and each register joins the tap of its own half.
 
 Synthesis keeps the output registers of the two exchange groups apart, and
 each group's registers stand beside its own pins. The top routes signals on
 M2 to M7 and its clock on M4 to M7, and M8 and M9 carry power only.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only changes. They are placed in
+clusters on a regular grid over the level's rows before global placement,
+and fixed there. Each cluster holds two INVx2, two NAND2x1, two NOR2x1, one
+AOI21x1, one AOI22x1, one AO22x1, one BUFx4 and one SDFHx1, with three
+TIELOx1 cells, all in the flavour of the flops, in one row about 5.4 um
+long (1.458 um2). The kit has no MUX2, so a 2:1 mux is made from the AO22x1
+and one of the inverters on its select. The grid is found from the rows,
+SRAMs with their halos, placement blockages, partitions and regions of the
+database. A grid point whose cluster would leave its row, touch a keep-out
+or straddle the edge of a spine region is skipped, and a cluster inside a
+region joins that region's group. The grid is refined until the clusters
+reach 1% of the level's cell area. Every input is tied low through the
+cluster's tie cells and every output is left open. Spare gates and tie
+cells are marked dont_touch, so that repair neither removes nor resizes
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 14 28
+
+   * - Level
+     - Grid
+     - Pitch (um)
+     - Clusters
+     - Cells and area, against the other cells at placement
+   * - partition
+     - 3 x 10
+     - 21.510 x 16.821
+     - 30
+     - 420 cells, 43.7 um2, 1.07% of 4,075 um2
+   * - spine
+     - 2 x 14
+     - 18.252 x 24.527
+     - 28
+     - 392 cells, 40.8 um2, 0.96% of 4,269 um2
+
+Each spare flop is the scan flop that the scan flow uses for functional
+flops. Its clock pin is joined to the ``clk`` net before the clock tree is
+built, so the tree builder gives it an ungated leaf like any other sink, and
+it is constrained and measured with the rest. A metal-only change can then
+use it with no work on the clock tree. Its D, SI and SE pins are tied low
+and it is on no scan chain, since a chain through a spare would have to be
+stitched again for any change that takes the flop. The spare flops are not
+marked dont_touch, because the tree builder stops on a sink that it may not
+touch. The scan checks count every cell named ``spare_*`` apart from the
+functional flops, and still require every functional flop to be on a chain.
+
+The partition's figures are those of its first 1.2 placement, the spine's
+those of the first 1.2 top placement on the 1.1 partition. The hand-off
+lists every spare cell with its master and location at both levels.
 
 Sizes
 ~~~~~
@@ -839,11 +919,13 @@ matchers follows in parentheses.
      - 865 pins over 170.370 um
      - unchanged, with the same order and spacing rules
    * - spine width
-     - still to be derived
-     -
+     - 36.450 um
+     - set by the nets that run along it, 1,915 at its busiest line against
+       52.65 usable tracks per um (Spine width, below)
    * - top die
-     - still to be derived
-     -
+     - 190.134 x 345.666 um, 65,723 um2
+     - two partition widths (76.842 um) and the spine by two partition
+       heights and the 4.926 um channel
 
 The first synthesis of the 1.2 RTL, with one set of edge-10 registers per
 pair, gave 25,631 cells and 3,654.5 um2 with 5,772 flops (*Release 1.2:
@@ -853,6 +935,97 @@ spares, and a core of 74.898 x 168.210 um (1,387 sites) in a die of 76.842 x
 170.370 um, 13,092 um2. That die is the project's goal for the partition,
 under the locked ceiling of 14,950 um2. The first routed partition measures
 the growth again.
+
+Spine width
+'''''''''''
+
+The spine must hold its pins, the nets that run along it and its cells.
+Each of the three gives a least width, and the widest sets the spine. The
+figures of release 1.1 are measured on its signed-off top (*Top clock tree,
+routing and final layout*): its global route on the clock-tree database, its
+final database and its power grid.
+
+The pins go on M5 and M7, each pin two tracks from its neighbour on the same
+layer (0.096 um on M5, 0.128 um on M7). The M7 straps reach the die's edges
+in pairs every 10.8 um, and an M7 pin keeps the deck's wide-metal spacing of
+0.072 um from them, so 1.744 um of every 10.8 um takes no M7 pin. An edge
+then holds 10.42 M5 and 6.55 M7 pins per um.
+
+The nets that run along the spine are counted where each horizontal line
+through the spine is crossed by global-route guides on M3, M5 and M7. On the
+1.1 top the busiest line (y = 218 um, inside the track builder's region)
+was crossed by 1,859 nets: 1,430 of the track builder, match collection and
+ranker alone, 172 of the MB2 to MB3 link, 137 of the north row's segment and
+configuration inputs, 48 of the clock tree and scan, and 72 other spine
+nets. Per um of width the spine has 27.78 M3 tracks, 19.35 free M5 tracks
+(the M5 strap pairs block 0.384 um of every 5.4 um) and 13.11 free M7 tracks,
+60.24 in all. At the 1.1 top's busiest line M3 carried 97.7% of its tracks
+and M5 78.6%, and detailed routing closed with no violation. M7 carried only
+31.5% there, which shows nothing about its limit, so M5 and M7 together are
+held to M5's 78.6%. That gives 52.65 usable tracks per um.
+
+The track builder's own crossings do not fall when it is spread over a
+taller region: at 35.532 um, with the builder from y = 25.6 to 293.2 um
+instead of 147.3 to 316.9 um, the busiest line (y = 182 um, at the channel)
+was crossed by 1,348 builder nets, against 1,430 on the 1.1 top. Its wires
+grow longer in y as the region grows taller. There the channel's own
+traffic adds to it: 172 link nets, 271 north-row inputs, 19 south-row match
+and seed outputs, 4 scan and 100 other spine nets, 1,915 in all. The
+routing width is taken from this count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Item
+     - Value
+     - Derivation
+   * - south pins
+     - 186 and 188, and ``clk``
+     - 10.96 and 11.08 um at 16.97 pins per um, beside ``clk`` alone on the
+       M5 track nearest the centre, 0.5 um clear of ``clk`` and of the
+       partition edges
+   * - spine width for pins
+     - 24.0 um
+     - 10.96 + 11.08 um and four clearances of 0.5 um; the north edge (354
+       pins in three sections) needs 22.9 um
+   * - spine cells
+     - 4,968 um2
+     - 4,472 um2 on the 1.1 top, 1% for spare cells and 10% for growth (the
+       spine grew from 27,955 to about 30,700 cells between the first placed
+       top and release 1.1)
+   * - final density
+     - 54%
+     - the 1.1 top's regions after routing: track builder 53.5%, exchange and
+       output 54.6%, sequencer 55.7% (the input bank's 12 um region, 73.6%,
+       is left out)
+   * - spine width for cells
+     - 27.6 um
+     - 4,968 um2 at 54% over 333.5 um of rows (343.506 um less two 5 um gaps
+       between regions)
+   * - nets along the spine
+     - 1,915
+     - busiest line of the first 1.2 placement (35.532 um wide), above;
+       1,859 on the 1.1 top
+   * - usable tracks
+     - 52.65 per um
+     - M3 at 97.7% of 27.78, M5 and M7 at 78.6% of 32.46, the shares of
+       the 1.1 top's busiest line
+   * - spine width for routing
+     - 36.37 um
+     - 1,915 / 52.65; the widest of the three
+   * - spine width
+     - 36.450 um
+     - rounded up to 675 sites of 0.054 um
+   * - die
+     - 2 W + 36.450 by 2 H + 4.926 um
+     - W and H are the partition's width and height, read from its LEF;
+       190.134 x 345.666 um with the 1.2 partition, and 211.950 x 345.666
+       um with the 1.1 partition of the trials
+
+At 36.450 um the busiest line (y = 182 um) is crossed by 1,885 nets, with M3
+at 97.2% and M5 and M7 together at 76.2% of their free tracks, and global
+route has no overflow on any layer.
 
 Clocking
 --------

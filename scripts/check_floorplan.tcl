@@ -33,6 +33,159 @@ proc area {box} {
   return [expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
 }
 
+# The top: its outline from the partition's size, the spine and the channel,
+# the partitions' placement, and the pins of the spine's two edges. The
+# partition's checks below do not apply to it.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tse_station"} {
+    lappend partitions $inst
+  }
+}
+if {[llength $partitions]} {
+  # sizes from the specification's Sizes
+  set spine_width 36.450
+  set channel_least 4.9
+  set die_limit 74500.0
+  set pin_clearance 0.5
+  set pin_layers {M5 M7}
+  set tech [ord::get_db_tech]
+
+  set station [[lindex $partitions 0] getMaster]
+  set station_width [um [$station getWidth]]
+  set station_height [um [$station getHeight]]
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+  set channel [expr {$die_height - 2 * $station_height}]
+  set m4_pitch [um [[$tech findLayer M4] getPitch]]
+  result outline_width [expr {abs($die_width - (2 * $station_width + $spine_width)) < 0.001}] \
+    [format "die %.3f um wide, partitions %.3f um and spine %.3f um" $die_width $station_width $spine_width]
+  result outline_height [expr {$channel >= $channel_least - 0.001 && $channel < $channel_least + $m4_pitch}] \
+    [format "die %.3f um high, partitions %.3f um and channel %.3f um" $die_height $station_height $channel]
+  result outline_area [expr {$die_width * $die_height <= $die_limit}] \
+    [format "%.0f um2, at most %.0f um2" [expr {$die_width * $die_height}] $die_limit]
+
+  # partitions in mirrored pairs either side of the spine, fixed
+  set east_x [expr {$station_width + $spine_width}]
+  set north_y [expr {$station_height + $channel}]
+  set placements [dict create u_mb1 [list 0 0 R0] u_mb2 [list $east_x 0 MY] \
+    u_mb3 [list 0 $north_y R0] u_mb4 [list $east_x $north_y MY]]
+  dict for {name wanted} $placements {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      result placement/$name 0 "no such instance"
+      continue
+    }
+    set box [$inst getBBox]
+    lassign $wanted x y orientation
+    set found [list [um [$box xMin]] [um [$box yMin]] [$inst getOrient]]
+    result placement/$name [expr {abs([lindex $found 0] - $x) < 0.001 && abs([lindex $found 1] - $y) < 0.001
+      && [lindex $found 2] eq $orientation && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
+      [format "%.3f %.3f %s %s, wanted %.3f %.3f %s" {*}$found [$inst getPlacementStatus] $x $y $orientation]
+  }
+
+  # M7 straps, from the power grid
+  set straps {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+          lappend straps $wire
+        }
+      }
+    }
+  }
+  result straps [expr {[llength $straps] > 0}] "[llength $straps] M7 strap shapes"
+
+  # every signal pin on the south or north edge, within the spine, on M5
+  # or M7, and clear of the M7 straps by their wide-metal spacing
+  set west [expr {$station_width + $pin_clearance}]
+  set east [expr {$east_x - $pin_clearance}]
+  set misplaced {}
+  set near_strap {}
+  set edge_pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      lappend boxes {*}[$bpin getBoxes]
+    }
+    if {![llength $boxes]} {
+      lappend misplaced [$bterm getName]
+      continue
+    }
+    foreach box $boxes {
+      set layer [[$box getTechLayer] getName]
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set side [expr {[$box yMin] == [$die yMin] ? "south" : [$box yMax] == [$die yMax] ? "north" : ""}]
+      if {$side eq "" || $layer ni $pin_layers || [um [$box xMin]] < $west || [um [$box xMax]] > $east} {
+        lappend misplaced [$bterm getName]
+        continue
+      }
+      dict lappend edge_pins $side,$layer [list $x [$bterm getName]]
+      if {$layer eq "M7"} {
+        foreach wire $straps {
+          set spacing [um [[$box getTechLayer] findV55Spacing [$wire getDX] [$wire getDY]]]
+          if {[um [$box xMax]] > [um [$wire xMin]] - $spacing && [um [$box xMin]] < [um [$wire xMax]] + $spacing} {
+            lappend near_strap [$bterm getName]
+          }
+        }
+      }
+    }
+  }
+  result pin_sides [expr {![llength $misplaced]}] \
+    "[llength $misplaced] pins off the spine's south and north edges or off [join $pin_layers { and }] [lrange $misplaced 0 4]"
+  result pin_straps [expr {![llength $near_strap]}] \
+    "[llength $near_strap] M7 pins within the wide-metal spacing of an M7 strap [lrange $near_strap 0 4]"
+
+  # two tracks between neighbouring pins of one layer on one edge
+  set crowded {}
+  dict for {key pins} $edge_pins {
+    set pitch [um [[$tech findLayer [lindex [split $key ,] 1]] getPitch]]
+    set pins [lsort -real -index 0 $pins]
+    foreach left [lrange $pins 0 end-1] right [lrange $pins 1 end] {
+      if {[lindex $right 0] - [lindex $left 0] < 2 * $pitch - 0.001} {
+        lappend crowded [lindex $right 1]
+      }
+    }
+  }
+  result pin_spacing [expr {![llength $crowded]}] "[llength $crowded] pins closer than two tracks to their neighbour [lrange $crowded 0 4]"
+
+  # clk alone at the south centre, each side's ports on their side of it
+  set centre [expr {$station_width + $spine_width / 2}]
+  set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+  set clock_x [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
+  result clock_pin [expr {[$clock_box yMin] == [$die yMin] && abs($clock_x - $centre) <= [um [[$tech findLayer M5] getPitch]]}] \
+    [format "clk at x %.3f um on the %s edge, centre %.3f um" $clock_x [expr {[$clock_box yMin] == [$die yMin] ? "south" : "wrong"}] $centre]
+  set wrong_side {}
+  dict for {key pins} $edge_pins {
+    if {![string match south,* $key]} continue
+    foreach pin $pins {
+      lassign $pin x name
+      if {[regexp {^(seg_mb[13]_|apb_paddr|apb_psel|apb_penable|apb_pwrite|apb_pwdata|apb_pstrb|apb_pprot)} $name]} {
+        set wanted west
+      } elseif {$name eq "clk"} {
+        continue
+      } else {
+        set wanted east
+      }
+      if {($wanted eq "west") != ($x < $clock_x)} {
+        lappend wrong_side $name
+      }
+    }
+  }
+  result pin_halves [expr {![llength $wrong_side]}] "[llength $wrong_side] south pins on the wrong side of clk [lrange $wrong_side 0 4]"
+
+  source scripts/check_spare_cells.tcl
+
+  if {$failures} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+  }
+  puts "check_floorplan: all passed"
+  exit 0
+}
+
 # targets from the specification's floorplan
 set target_utilization 54.0
 set largest_growth 1.25
@@ -191,20 +344,25 @@ foreach name {VDD VSS} {
 }
 result supply_pins [expr {[lsort -unique $supply_layers] eq "M6"}] "VDD and VSS pins on [lsort -unique $supply_layers]"
 
-# scan: every flop but the reset synchronizers' stages is a scan flop
+# Scan: every flop but the reset synchronizers' stages is a scan flop.
+# Spare flops, named by the spare prefix, are counted apart: their D, SI and
+# SE are tied and they join no chain.
 source flow/common/scan.tcl
 set scan_flops {}
+set spare_scan_flops {}
 set plain_flops {}
 foreach cell $cells {
   set master [[$cell getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match $spare_prefix* [$cell getName]]} {
+    lappend spare_scan_flops $cell
+  } elseif {[string match SDFH* $master]} {
     lappend scan_flops $cell
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master] && ![string match DFFASRHQN* $master]} {
     lappend plain_flops $cell
   }
 }
 result scan_flops [expr {[llength $scan_flops] > 0 && ![llength $plain_flops]}] \
-  "[llength $scan_flops] scan flops, [llength $plain_flops] other flops [lmap cell [lrange $plain_flops 0 2] {$cell getName}]"
+  "[llength $scan_flops] scan flops, [llength $spare_scan_flops] spare flops apart, [llength $plain_flops] other flops [lmap cell [lrange $plain_flops 0 2] {$cell getName}]"
 
 proc repeater {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
@@ -233,7 +391,7 @@ proc source_port {iterm} {
 set enables 0
 set wrong_enable {}
 foreach cell $cells {
-  if {[regexp {^(SDFH|ICG)} [[$cell getMaster] getName]]} {
+  if {[regexp {^(SDFH|ICG)} [[$cell getMaster] getName]] && ![string match $spare_prefix* [$cell getName]]} {
     incr enables
     if {[source_port [$cell findITerm SE]] ne "scan_en"} {
       lappend wrong_enable [$cell getName]
@@ -330,20 +488,27 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}
 
 set chained 0
 set repeated 0
+set spares_chained 0
 foreach {flop count} [array get visits] {
+  if {[string match $spare_prefix* [$flop getName]]} {
+    incr spares_chained
+    continue
+  }
   incr chained
   if {$count > 1} {
     incr repeated
   }
 }
-result chains_complete [expr {$chained == [llength $scan_flops] && $repeated == 0}] \
-  "$chained of [llength $scan_flops] scan flops on a chain, $repeated on more than one"
+result chains_complete [expr {$chained == [llength $scan_flops] && $repeated == 0 && $spares_chained == 0}] \
+  "$chained of [llength $scan_flops] scan flops on a chain, $repeated on more than one, $spares_chained spare flops on a chain"
 
 # balanced lengths among the chains of each clock
 dict for {clock counts} $lengths {
   set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
   result chain_balance/$clock [expr {$spread <= 1}] "lengths [join $counts {, }]"
 }
+
+source scripts/check_spare_cells.tcl
 
 if {$failures} {
   puts "check_floorplan: $failures failed"

@@ -22,3 +22,9 @@ top = "tse_tb"
 files = ["tb/models/DFFASRHQNx1_ASAP7_75t_R.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram7_256x32.sv",
          "tb/models/fakeram_256x64.sv", "tb/tse_tb.sv"]
 plusargs = ["+test=frame_error_flight +cases=tests/cases"]
+
+# Release 1.2's own goal, from the specification's sizes: two partition
+# widths and the spine by two partition heights and the channel.
+[[goal]]
+figure = "die_area_um2"
+max = 65723

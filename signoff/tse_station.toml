@@ -59,3 +59,14 @@ files = ["rtl/apb_slave.sv", "rtl/bit_sync.sv", "rtl/cfg_bridge.sv", "rtl/cfg_se
          "rtl/tse.sv", "rtl/wheel_exchange.sv", "tb/models/DFFASRHQNx1_ASAP7_75t_R.sv",
          "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram7_256x32.sv", "tb/models/fakeram_256x64.sv", "tb/tse_tb.sv"]
 plusargs = ["+test=frame_error_flight +cases=tests/cases"]
+
+# Release 1.2's own goals, from the specification's sizes: the cells that
+# one window select per partition leaves at synthesis, and the outline at
+# 54% of that content.
+[[goal]]
+figure = "synth_cells"
+max = 25869
+
+[[goal]]
+figure = "die_area_um2"
+max = 13092

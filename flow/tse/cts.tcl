@@ -93,8 +93,9 @@ set centre_net [add_buffer clktree_centre $tree_buffer $spine_x $centre_y $net]
 
 # Each end of the H feeds its row's two partition pins, at equal wire
 # length, and taps the spine regions of its half: the south input bank and
-# the north exchange and output banks on matched taps, the sequencer and
-# the track builder beside them.
+# the north exchange and output banks on matched taps. The track builder's
+# region reaches into both halves, so it takes a tap at each end, and each
+# of its registers joins the tap of its own half.
 set region_boxes {}
 foreach group [$block getGroups] {
   set box [lindex [[$group getRegion] getBoundaries] 0]
@@ -104,10 +105,17 @@ set halves [dict create south $south_y north $north_y]
 set feed_nets {}
 set tap_nets {}
 dict for {region span} $region_boxes {
-  set middle [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
-  set half [expr {$middle < $centre_y ? "south" : "north"}]
-  dict set tap_nets $region [add_buffer clktree_${region}_tap $tap_buffer \
-    $spine_x [dict get $halves $half] $centre_net]
+  lassign $span low high
+  if {$low < $centre_y && $high > $centre_y} {
+    foreach half {south north} {
+      dict set tap_nets ${region}_$half [add_buffer clktree_${region}_${half}_tap $tap_buffer \
+        $spine_x [dict get $halves $half] $centre_net]
+    }
+  } else {
+    set half [expr {$high <= $centre_y ? "south" : "north"}]
+    dict set tap_nets $region [add_buffer clktree_${region}_tap $tap_buffer \
+      $spine_x [dict get $halves $half] $centre_net]
+  }
 }
 dict for {half y} $halves {
   set feed [add_buffer clktree_${half}_partitions $tap_buffer $spine_x $y $centre_net]
@@ -148,6 +156,10 @@ set members {}
 foreach iterm $register_pins {
   set inst [$iterm getInst]
   set region [region_of $inst]
+  if {![dict exists $tap_nets $region]} {
+    set y [um [lindex [centre [$inst getBBox]] 1]]
+    set region ${region}_[expr {$y < $centre_y ? "south" : "north"}]
+  }
   $iterm connect [dict get $tap_nets $region]
   dict lappend members $region [$inst getName]
 }

@@ -32,19 +32,16 @@ set spine_top [um [[$block getCoreArea] yMax]]
 set spine_width [expr {$spine_right - $spine_left}]
 
 # Spine units by module instance. The input side sits at the south end and
-# the output side at the north end, beside their pins. Track building is
-# centred on the arrival of the match and seed records, and the sequencer on
-# the partitions' configuration pins, each moved clear of the regions placed
-# before it. A region holds its unit at half density, which leaves room for
-# the repair buffers, scan flops and tree that join it later, and 5 um
-# between regions takes the cells of no unit.
+# the output side, with the ranker, at the north end, beside their pins.
+# Match collection, track building and the sequencer fill the rows between
+# them, so that the track builder's own wires spread over the spine's height
+# and leave tracks for the nets that run along it. Every region is filled
+# alike, and 5 um between regions takes the cells of no unit.
 set units {
-  south {south {u_seg_input u_apb_slave u_cfg_bridge u_core_reset u_apb_reset}}
-  north {north {u_wheel_exchange u_track_output}}
-  tracks {{mat_out* seed_out*} {u_match_collect u_track_builder u_track_ranker}}
-  config {{cfg_*} {u_cfg_sequencer}}
+  south {u_seg_input u_apb_slave u_cfg_bridge u_core_reset u_apb_reset}
+  north {u_wheel_exchange u_track_output u_track_ranker}
+  tracks {u_match_collect u_track_builder u_cfg_sequencer}
 }
-set region_fill 0.5
 set region_gap 5.0
 
 proc unit_cells {prefixes} {
@@ -70,93 +67,65 @@ proc cells_area {cells} {
   return $area
 }
 
-# mean height of the partition pins that match the patterns
-proc pin_centre {patterns} {
-  set heights {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] ne "tse_station"} continue
-    foreach iterm [$inst getITerms] {
-      foreach pattern $patterns {
-        if {[string match $pattern [[$iterm getMTerm] getName]]} {
-          lappend heights [um [lindex [$iterm getAvgXY] 2]]
-          break
-        }
-      }
-    }
-  }
-  if {![llength $heights]} {
-    error "no partition pins match $patterns"
-  }
-  return [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
-}
-
-# the free bottom edge nearest to the wanted one, beside the regions taken
-proc free_bottom {wanted height taken} {
-  set candidates [list $wanted]
-  foreach span $taken {
-    lassign $span low high
-    lappend candidates [expr {$high + $::region_gap}] [expr {$low - $::region_gap - $height}]
-  }
-  set best ""
-  foreach bottom $candidates {
-    if {$bottom < $::spine_bottom || $bottom + $height > $::spine_top} continue
-    set clear 1
-    foreach span $taken {
-      lassign $span low high
-      if {$bottom < $high + $::region_gap && $bottom + $height > $low - $::region_gap} {
-        set clear 0
-      }
-    }
-    if {$clear && ($best eq "" || abs($bottom - $wanted) < abs($best - $wanted))} {
-      set best $bottom
-    }
-  }
-  if {$best eq ""} {
-    error [format "no room for a region of %.1f um in the spine" $height]
-  }
-  return $best
-}
-
 set inst_names {}
 foreach inst [$block getInsts] {
   lappend inst_names [$inst getName]
 }
-set taken {}
+set unit_area 0.0
+foreach {unit prefixes} $units {
+  set unit_area [expr {$unit_area + [cells_area [unit_cells $prefixes]]}]
+}
+set region_fill [expr {$unit_area / ($spine_width * ($spine_top - $spine_bottom - 2 * $region_gap))}]
+
 set channel [open $reports/regions.txt w]
-foreach {unit placement} $units {
-  lassign $placement anchor prefixes
+foreach {unit prefixes} $units {
   set cells [unit_cells $prefixes]
   set height [expr {[cells_area $cells] / ($spine_width * $region_fill)}]
-  switch $anchor {
+  switch $unit {
     south {
-      set wanted $spine_bottom
+      set bottom $spine_bottom
+      set top [expr {$bottom + $height}]
+      set south_top $top
     }
     north {
-      set wanted [expr {$spine_top - $height}]
+      set top $spine_top
+      set bottom [expr {$top - $height}]
+      set north_bottom $bottom
     }
-    default {
-      set wanted [expr {[pin_centre $anchor] - $height / 2}]
+    tracks {
+      set bottom [expr {$south_top + $region_gap}]
+      set top [expr {$north_bottom - $region_gap}]
+      if {$top - $bottom < $height - 0.001} {
+        error [format "no room for %s, %.1f um of %.1f um" $unit [expr {$top - $bottom}] $height]
+      }
     }
   }
-  set bottom [free_bottom $wanted $height $taken]
-  set top [expr {$bottom + $height}]
-  lappend taken [list $bottom $top]
 
+  # The edge regions reach the die's edges, so that the port buffers that
+  # repair puts beside the pins join them; no free row lies near the pins.
+  set box_bottom [expr {$unit eq "south" ? 0 : [dbu $bottom]}]
+  set box_top [expr {$unit eq "north" ? [[$block getDieArea] yMax] : [dbu $top]}]
   set region [odb::dbRegion_create $block $unit]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [dbu $spine_left] [dbu $bottom] [dbu $spine_right] [dbu $top]
+  odb::dbBox_create $region [dbu $spine_left] $box_bottom [dbu $spine_right] $box_top
   set group [odb::dbGroup_create $region $unit]
   foreach inst $cells {
     $group addInst $inst
   }
-  puts $channel [format "%s: %s, %d cells, %.1f um2, y %.1f to %.1f um" $unit $prefixes \
-    [llength $cells] [cells_area $cells] $bottom $top]
+  puts $channel [format "%s: %s, %d cells, %.1f um2, y %.1f to %.1f um, %.1f%% of its rows" $unit $prefixes \
+    [llength $cells] [cells_area $cells] $bottom $top \
+    [expr {100 * [cells_area $cells] / ($spine_width * ($top - $bottom))}]]
 }
 close $channel
 
+source flow/common/spare_cells.tcl
+place_spare_cells clk $reports/spare_cells.txt
+
 # Global placement by wire length. A timing-driven run adds buffers midway
 # that join no region, and the placer then spreads them over the partitions.
-global_placement -density 0.6 -pad_left 1 -pad_right 1
+# The target density stands a fifth above the regions' fill, so that the
+# track builder spreads over its whole region.
+global_placement -density [format %.2f [expr {1.2 * $region_fill}]] -pad_left 1 -pad_right 1
 
 # spine chains, one a clock
 source flow/common/scan.tcl
