@@ -243,6 +243,11 @@ early-top-run: $(TOP_NETLIST) $(STATION_LEF) $(STATION_LIBS) $(SRAM_POWER_VIEWS)
 check-floorplan-top: $(TSE_BUILD)/4_place.odb
 	DATABASE=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(TSE_BUILD)/logs/check_floorplan.log | grep -E '^(pass|FAIL|note)'
 
+# the same on the top placed on the placed partition's views
+.PHONY: check-floorplan-early-top
+check-floorplan-early-top:
+	$(MAKE) --no-print-directory TSE_BUILD=$(BUILD)/tse_early STATION_VIEWS=$(EARLY_VIEWS) check-floorplan-top
+
 # The top's supply feed points at the bump sites, for sign-off's ir check.
 # The file is committed; make signoff regenerates it and stops on a difference.
 BUMP_SOURCES := signoff/tse.bumps.toml
@@ -273,7 +278,7 @@ model:
 	@if [ -d model ]; then $(PYTHON) model/test_model.py; fi
 
 # continuous integration, every step run
-CI_STEPS := ci-function ci-station-design place-station early-station early-top check-floorplan
+CI_STEPS := ci-function ci-station-design place-station early-station early-top check-floorplan check-floorplan-early-top
 
 ci-function:
 	$(SIGNOFF) run signoff/tse.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/tse.function
