@@ -364,7 +364,24 @@ Closure
        (``track_ranker.sv:40`` to ``:54``). The bench of release 1.1 ran
        with the mutant written both ways (kept value and loaded seed
        angle), from four start states, and every run passed; a
-       module-level proof did not conclude in 20 minutes
+       module-level proof did not conclude in 20 minutes. Release 1.2's
+       RTL moves the draw: the top catches 28 of 30 and 18 of 20 in control
+       logic, against 29 and 19 on the 1.1 layout, and the partition 30 of
+       30 and 17 of 20 as before (*Release 1.2: window select*). The new
+       survivor ``track_builder.sv:483`` (bit 7 of ``group_winner[i][t] &
+       same[c][t]`` stuck at 0) is the term of MB4's lane-1 seed against
+       itself, ``group_winner[4][3][7] & same[7][3][7]``, which is always 0:
+       the two entries are MB4 lane-1 seeds of consecutive frame cycles,
+       whose references differ in sector, or in tag where the count
+       restarts at 0. With the others (``:541``, ``:265``,
+       ``table_access.sv:92`` and ``candidate_store.sv:35`` and ``:36``)
+       it stays unobservable, so no test can raise the top to 1.1's
+       counts. ``table_access.sv:92`` also selects which lane reloads its
+       held table words on a configuration read, and those words reach only
+       samples whose valid bit is low until the lane's next segment reads
+       the table again. The argument for ``candidate_store.sv:35`` holds at
+       D = 1 only: at a greater depth the stale entry would shift into an
+       older position
    * - C6
      - The scan shift could not tell two chains of equal length swapped at
        both ends, and no run showed that it would see a swap.

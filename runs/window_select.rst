@@ -76,6 +76,38 @@ comparators of matcher 2::
     match_port[2].u_matcher/compared_result[87]/D  761.6
     slack (MET)                                     74.4
 
+Bench, coverage and mutants
+---------------------------
+
+``signoff run --only lock,design,bench,coverage,mutants`` on the sources
+of commit 5b4810d, at both levels:
+
+============ ======= ============= ============= ============= ==========
+Level        Bench   Lines         Branches      Mutants       Control
+============ ======= ============= ============= ============= ==========
+tse          pass    99.8%         99.0%         28 of 30      18 of 20
+tse_station  pass    99.5%         99.2%         30 of 30      17 of 20
+============ ======= ============= ============= ============= ==========
+
+Release 1.1 caught 29 of 30 and 19 of 20 at the top on its own draw. The
+new RTL moves the draw, and the top's survivors are
+``track_builder.sv:483``, ``:541`` and ``:265`` and ``table_access.sv:92``
+(in ``u_mb4``); the partition's are ``candidate_store.sv:35`` and ``:36``
+and ``table_access.sv:92``. Each was traced in the RTL and none can be
+observed at an output (design review, C5); ``:483`` was also watched in a
+scratch copy of the RTL through every bench run, and its term is 1 only
+before the first reset. No test can therefore raise the top to 1.1's
+counts, and the miss is listed. The case ``frame_error_flight`` runs as an
+extra bench, which sign-off counts for coverage and mutants but not at a
+release; it catches no mutant that the locked runs miss.
+
+The assertion was seen to fail on a scratch copy of the RTL whose key is
+worked out again from the frame counter: ``frame_errors``,
+``frame_error_flight`` and ``random`` stop with ``Assertion failed in
+tse_tb.dut.u_mb4.match_port[0].u_matcher`` (and the like), and the case
+``frame_error_flight`` also fails on its match records with the assertion
+taken out.
+
 Decision
 --------
 
