@@ -439,3 +439,36 @@ without taps. The commit is the one whose files made the run.
      - 4,468.7 (1.1 spine)
      - a5cc0e1
      - eco_1_1.rst
+   * - 1.2 window select, synthesis
+     - tse_station
+     - synthesis, one edge-10 register set per matcher and per pair: 26,760 and 25,631 cells against 32,930
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 3,825.9 and 3,644.2
+     - 5b4810d
+     - window_select.rst
+   * - 1.2 window select, placed trial
+     - tse_station
+     - placement of both, ideal clocks: edge-10 slack +111.4 and +74.4 ps; one set per pair chosen
+     - +32.8 and +31.7
+     - 0
+     - +11.8
+     - --
+     - --
+     - 4,436.0 and 4,205.4
+     - 5b4810d
+     - window_select.rst
+   * - 1.2 partition, first layout
+     - tse_station
+     - make final-station, then signoff run --record: SIGNOFF PASS, 28 passed; die 76.842 x 170.370 um
+     - +29.2
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 4,612.4
+     - 00a12d7
+     - area_1_2.rst

@@ -106,16 +106,19 @@ proc clear_of_straps {x} {
   return [expr {$phase > $pair + $m7_keep_out && $phase < $m7_strap_pitch - $m7_keep_out}]
 }
 
-# pin slots between two x (um): every second track of M5 and M7, by x
+# pin slots between two x (um): every second track of M5 and M7, by x,
+# with the whole pin between the two
 proc pin_slots {low high} {
   global block
   set slots {}
   foreach layer {M5 M7} {
-    set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX]
+    set metal [[ord::get_db_tech] findLayer $layer]
+    set half [expr {[um [$metal getWidth]] / 2}]
+    set tracks [[$block findTrackGrid $metal] getGridX]
     set index 0
     foreach track $tracks {
       set x [um $track]
-      if {$x < $low || $x > $high} continue
+      if {$x - $half < $low || $x + $half > $high} continue
       if {[incr index] % 2 == 0} continue
       if {$layer eq "M7" && ![clear_of_straps $x]} continue
       lappend slots [list $x $layer]
