@@ -54,3 +54,53 @@ mW of the 1.1 partition at their specified figures) and the clock tree are
 unchanged. The 1.1 figures of setup and hold in the table are the release
 run's (+14.9 and +10.0 ps); the record of 1.0 held +14.1 and +10.6.
 
+Top
+---
+
+``make final-top`` on that partition started at 18:10. Its floorplan is
+that of commit e44e00e less one fix: the pin ``xch_e_in[63]`` stood 8 nm
+inside the 0.5 um clearance from the partition edge, which CI's floorplan
+check of the top found (``FAIL pin_sides: 1 pins off the spine's south and
+north edges``), and e44e00e keeps every pin inside its section. The run was
+not restarted for it, so its figures are those of a floorplan that moves
+one pin by one track.
+
+=============================== ================== ==================
+Figure                          1.1 (a5cc0e1)      1.2 (first run)
+=============================== ================== ==================
+spine cells at synthesis        26,593             26,657
+spine width                     40 um              36.450 um
+die                             215.500 x 345.666  190.134 x 345.666
+                                um, 74,491 um2     um, 65,723 um2
+spine cells placed              28,272, 4,213.9    28,990, 4,321.1
+                                um2, 32.3% of rows um2, 36.6% of rows
+setup at placement, ideal       -5.7 ps            +4.0 ps
+setup after the tree (SS)       +19.9 ps           -0.7 ps (1 endpoint)
+hold after the tree (FF)        +5.1 ps            +5.0 ps
+global route overflow           0                  0
+setup at global route (SS)      -6.2 ps (20)       -10.4 ps (4)
+=============================== ================== ==================
+
+The spine holds 718 more placed cells than in 1.1, 392 of them the 28
+spare clusters. Placement gained 10 ps, since the track builder now
+spreads over the spine's height and its wires shorten, but the clock tree
+took it back. The worst path after the tree runs inside the track builder,
+from ``group_present[0][3]`` to ``track[247]``::
+
+    426.59  clock network delay (propagated)   launch
+    ...
+   1226.43  data arrival time
+    371.72  clock network delay (propagated)   capture
+     -0.74  slack (VIOLATED)
+
+The launch register (y = 107.5 um) hangs on ``clktree_tracks_south_tap``
+and the capture register (y = 271.9 um) on ``clktree_tracks_north_tap``,
+traced from their clock pins in the database. These are the two taps of
+the tracks region
+(1,767 and 2,194 register sinks), which the tree balances only in
+their mean (3.1 and -9.2 ps from the target), and the two registers arrive
+55 ps apart. In 1.1 the whole region hung on one tap. The next floorplan of
+the clock should give the tracks region one tap at its centre, or balance
+the two taps' register trees against each other; the run that follows
+judges it at the clock tree stage.
+
