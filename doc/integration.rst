@@ -3,7 +3,8 @@ Integration notes
 
 ``tse`` is one wheel's subsystem. The trigger processor carries five, one per
 wheel, joined in a line by their exchange ports. The block is a hard macro
-of 215.500 by 345.666 um with its pins on the south and north edges only,
+of 190.134 by 345.666 um in release 1.2 (215.500 by 345.666 um in 1.0 and
+1.1) with its pins on the south and north edges only,
 clocked by ``clk`` at 891 ps and configured over APB at 100 MHz. The
 specification gives the floorplan, the clock tree and the power grid with
 their derivations. This page gives what the chip needs to place, feed, time
@@ -20,118 +21,54 @@ Placement and pins
 The block routes its signals on M2 to M7 and carries its power mesh on M8
 and M9 over the whole die. No pin lies on the west or east edge. The south
 edge carries the segment inputs, APB, the resets, the test ports and both
-clocks, and the north edge the tracks and the exchange.
+clocks, and the north edge the tracks and the exchange. In release 1.2 the
+pins stand on M5 and M7 within the 36.450 um spine, which runs from x =
+76.842 to 113.292 um; the specification (Spine and top) gives the sections
+and their layers. Releases 1.0 and 1.1 had every pin on M5 in a 40 um spine
+from x = 87.750 to 127.750 um.
 
 .. list-table::
    :header-rows: 1
    :widths: 8 20 62 10
 
    * - Edge
-     - Section (x, um)
+     - Section (x, um), 1.2
      - Ports
      - Pins
    * - south
-     - 88.250 to 107.250
+     - 77.342 to 94.552
      - ``seg_mb1_0``, ``seg_mb1_1``, ``seg_mb3_0``, ``seg_mb3_1``, then the
        APB inputs
      - 186
    * - south
-     - 107.750
+     - 95.052
      - ``clk``
      - 1
    * - south
-     - 108.250 to 127.250
+     - 95.552 to 112.792
      - APB outputs, ``pclk``, ``presetn``, ``rst_n``, ``seg_frame``,
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, then
        ``seg_mb4_0``, ``seg_mb4_1``, ``seg_mb2_0``, ``seg_mb2_1``
      - 188
    * - north
-     - 88.250 to 102.546
+     - 77.342 to 89.799
      - ``xch_w_in``, ``xch_w_out``
      - 128
    * - north
-     - 102.546 to 112.954
+     - 90.299 to 99.836
      - ``trk_valid``, ``trk_data0``, ``trk_data1``
      - 98
    * - north
-     - 112.954 to 127.250
+     - 100.336 to 112.792
      - ``xch_e_out``, ``xch_e_in``
      - 128
 
-The pins are M5 shapes at least 0.096 um apart, each bus in bit order. The
-specification (Floorplan, Spine and top) gives the full order.
+Both levels carry spare cells for metal-only changes: clusters of
+inverters, NAND2, NOR2, AOI, AO22 as a 2:1 mux, a buffer and a scan flop on
+an ungated leaf of ``clk``, with their inputs tied low and their outputs
+open (specification, Spare cells). The hand-off lists every spare cell with
+its master and location.
 
-Clocks
-------
-
-``clk`` enters on M5 at the centre of the south edge (x = 107.750 um). The
-constraints take every input, ``clk`` included, as driven by a
-BUFx4_ASAP7_75t_R and every output as loading 5 fF. Both clocks carry 27 ps
-of setup and 8 ps of hold uncertainty. ``pclk`` (10 ns) enters in the east
-half of the south edge and is asynchronous to ``clk``. In scan shift the
-tester drives both at 10 ns in phase.
-
-The port budgets are counted from the mean clock arrival at the block's own
-registers, not from the ``clk`` pin. The chip's clock tree must therefore
-reach the neighbouring logic (link receivers, sorter and neighbour wheels)
-at that mean arrival, which the block's Liberty views give as the insertion
-of ``clk``. The spine's registers averaged 434.7 ps at SS on the first routed
-top (*Top clock tree, routing and final layout*, d0e79de).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 16 40
-
-   * - Figure, slow corner (SS)
-     - Value
-     - Run record, commit
-   * - largest insertion, pin to any flop or SRAM (30,212 sinks)
-     - 440.0 ps
-     - *Closing make signoff*, f2b6319
-   * - skew over every flop and SRAM clock pin
-     - 52.6 ps
-     - *Closing make signoff*, f2b6319
-   * - port registers from the top's mean
-     - 15.9 ps
-     - *Closing make signoff*, f2b6319
-   * - largest clock-pin slew at the top, functional mode
-     - 90.0 ps
-     - *Closing make signoff*, f2b6319
-
-Insertion delay at the hand-off points
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make checks`` writes the flat table of insertion delay at every partition
-clock pin, SRAM clock pin and port register, at SS and FF, into
-``build/checks/insertion_delay.csv`` (columns group, pin, clock, corner and
-insertion in ps), and ``make handoff`` copies it into the hand-off folder.
-The figures below summarize the table of the closing run (*Closing make
-signoff*, f2b6319).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 10 28 28
-
-   * - Group
-     - Pins
-     - SS min, mean, max (ps)
-     - FF min, mean, max (ps)
-   * - partition clock pins
-     - 4
-     - 199.6, 205.7, 211.7
-     - 135.5, 140.1, 144.6
-   * - SRAM clock pins
-     - 16
-     - 387.4, 398.1, 411.0
-     - 246.5, 255.0, 266.5
-   * - port registers of the top
-     - 747
-     - 397.8, 412.4, 462.0
-     - 248.2, 254.6, 269.4
-   * - port registers of the partitions
-     - 3,204
-     - 396.9, 412.3, 425.7
-     - 252.5, 263.8, 275.8
 
 Power
 -----
@@ -142,8 +79,9 @@ directions, with 16 um pads. The array is centred on the die and every pad
 lies inside it. ``make bump-sources`` writes the feed points of every bump
 into ``signoff/tse.bumps.toml`` from the top's power grid, and
 ``make check-bump-sources`` stops ``make signoff`` when the committed file
-differs. For the 215.500 x 345.666 um die it holds 45 VDD and 40 VSS bumps
-(90 and 80 feed points).
+differs. For the 190.134 x 345.666 um die of release 1.2 it holds 45 VDD
+and 32 VSS bumps (90 and 64 feed points); the 215.500 um die of 1.0 and 1.1
+held 45 and 40.
 
 The static drop bound of 3% per rail is shared out as 1.0% inside each
 partition and 2.0% at the top. Sign-off takes each bump site as an ideal
@@ -525,17 +463,20 @@ commit and of each file's size and checksum.
      - Content
    * - ``partition/``
      - ``tse_station`` LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF,
-       and its constraints of both modes as the port budgets
+       its constraints of both modes as the port budgets, and
+       ``spare_cells.csv``
    * - ``top/``
      - ``tse`` LEF, Liberty for SS, TT and FF, GDS with the partitions'
-       layout, netlist, SPEF and constraints of both modes
+       layout, netlist, SPEF, constraints of both modes, and
+       ``spare_cells.csv``
    * - top level of the folder
      - the insertion-delay table and the partition budget table, each with
        its check's summary
 
 The kit has one set of extraction rules, so each SPEF serves every corner.
-The views come from the signed-off layouts of the closing ``make signoff``
-(*Closing make signoff*, f2b6319).
+The views of releases 1.0 and 1.1 came from their signed-off layouts
+(*Closing make signoff*, f2b6319, and the fourth 1.1 release run,
+a5cc0e1). No hand-off of release 1.2 has been written yet.
 
 Not checked
 -----------

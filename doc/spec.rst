@@ -628,20 +628,20 @@ partition's width.
      - Pins
      - M5 / M7
    * - south
-     - 0.500 to 17.746
+     - 0.500 to 0.5 um west of ``clk``
      - ``seg_mb1_0``, ``seg_mb1_1``, ``seg_mb3_0``, ``seg_mb3_1``,
        ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``
      - 186
      - 115 / 71
    * - south
-     - 18.246
+     - the centre
      - ``clk``, a 0.024 by 0.240 um M5 pin on the M5 track nearest the
-       spine's centre
+       spine's centre (18.210 um from its west edge in 1.2)
      - 1
      - 1 / 0
    * - south
-     - 18.746 to 35.950
+     - 0.5 um east of ``clk`` to 35.950
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``pclk``,
        ``presetn``, ``rst_n``, ``seg_frame``, ``scan_en``, ``test_mode``,
        ``scan_in``, ``scan_out``, ``seg_mb4_0``, ``seg_mb4_1``,
