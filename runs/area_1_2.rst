@@ -97,10 +97,18 @@ The launch register (y = 107.5 um) hangs on ``clktree_tracks_south_tap``
 and the capture register (y = 271.9 um) on ``clktree_tracks_north_tap``,
 traced from their clock pins in the database. These are the two taps of
 the tracks region
-(1,767 and 2,194 register sinks), which the tree balances only in
-their mean (3.1 and -9.2 ps from the target), and the two registers arrive
-55 ps apart. In 1.1 the whole region hung on one tap. The next floorplan of
-the clock should give the tracks region one tap at its centre, or balance
-the two taps' register trees against each other; the run that follows
-judges it at the clock tree stage.
+(1,767 and 2,194 register sinks), which the tree balances only in their
+mean (3.1 and -9.2 ps from the target), and the two registers arrive 55 ps
+apart. In 1.1 the whole region, 170 um tall, hung on one tap.
+
+A trial clock tree on the same placement (``build/cts_trial``, a copy of
+``flow/tse/cts.tcl`` that gives a region crossing the centre one tap at its
+own centre) did not mend it: setup at SS was -2.8 ps on one endpoint, from
+``u_track_builder/group_id[0][0]`` (440.2 ps of clock) to
+``merged[0][23]`` (378.4 ps), 62 ps apart under one tap. The spread comes
+from one register tree over the 268 um region rather than from the split
+into two taps, and the committed script keeps the two taps. What reduces it
+(registers of the worst paths on one leaf level, useful skew by delay
+buffers on the early leaves, or a region less tall) is still to be tried at
+the clock tree stage.
 

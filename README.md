@@ -74,8 +74,8 @@ minimum RC, both with 5% derates and the specification's uncertainty.
 
 Figures that got worse are explained in `runs/area_1_2.rst`: the spine
 holds 718 more placed cells, 392 of them spare cells, and setup after the clock tree fell because the
-track builder, now spread over both halves of the clock H, is clocked from
-two taps whose registers arrive up to 55 ps apart on its worst path.
+track builder, now spread over a 268 um region, has registers on its worst
+path whose clocks arrive 55 ps apart.
 
 ## Open items
 
@@ -84,11 +84,10 @@ two taps whose registers arrive up to 55 ps apart on its worst path.
 - Release 1.2's top is being laid out for the first time on the 1.2
   partition (`runs/area_1_2.rst`). After its clock tree, setup at SS was
   -0.7 ps on one endpoint, against +19.9 ps in 1.1: the track builder now
-  spreads over both halves of the clock H and hangs on two taps whose
-  registers arrive 55 ps apart on its worst path. One tap at the region's
-  centre, or two taps balanced against each other, is the next change.
-  That run's floorplan also put one pin 8 nm inside its 0.5 um clearance,
-  which the committed floorplan corrects.
+  spreads over a 268 um region, and registers of its worst paths arrive 55
+  to 62 ps apart, with one tap or two. That run's floorplan also put one
+  pin 8 nm inside its 0.5 um clearance, which the committed floorplan
+  corrects.
 - The release run of 1.2 (`make signoff SIGNOFF_FLAGS=--release` from a
   fresh clone, with every step passing and its wall time) is still to come,
   and with it the top's sign-off, flat timing over both levels, the scan
