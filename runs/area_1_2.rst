@@ -79,6 +79,10 @@ setup after the tree (SS)       +19.9 ps           -0.7 ps (1 endpoint)
 hold after the tree (FF)        +5.1 ps            +5.0 ps
 global route overflow           0                  0
 setup at global route (SS)      -6.2 ps (20)       -10.4 ps (4)
+setup after its repair (SS)     +29.1 ps           +17.5 ps
+detailed routing                11 iterations      8 iterations to 0,
+                                to 0               57 min, 21.3 GB peak
+setup, extracted, before ECO    met                -15.2 ps
 =============================== ================== ==================
 
 The spine holds 718 more placed cells than in 1.1, 392 of them the 28
@@ -112,3 +116,22 @@ into two taps, and the committed script keeps the two taps. What reduces it
 buffers on the early leaves, or a region less tall) is still to be tried at
 the clock tree stage.
 
+Detailed routing of the top converged to no violation::
+
+    [INFO DRT-0199]   Number of violations = 30109.   (1.1: 36006)
+    ... 12149, 10823, 1055, 287, 110, 5
+    [INFO DRT-0199]   Number of violations = 0.
+
+so the spine's busiest line, with M5 and M7 at 76.2% of their free tracks
+at global route, routed. On the extracted routed top the ECO stage's first
+reading at SS was -15.2 ps, from ``u_cfg_sequencer/copy_station[1]`` to
+``core_read_data[12]`` with clocks of 432.0 and 375.0 ps: the sequencer
+shares the tracks region and its clock spread. The 1.1 top met setup at the
+same point. The ECO stage, the final stage and the top's sign-off were not
+run: the session ended in the ECO stage. The own checks, the scan shift,
+the four-state run and the hand-off of 1.2 were not run either.
+
+Not run on either level: flat timing over both levels (``make checks``),
+``make scan-shift-final`` and ``make handoff``. The partition's scan shift
+was run on its placed database (2 chains of 2,886 flops) only through
+``make check-floorplan``'s chain trace, not in simulation.

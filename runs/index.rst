@@ -472,3 +472,25 @@ without taps. The commit is the one whose files made the run.
      - 4,612.4
      - 00a12d7
      - area_1_2.rst
+   * - 1.2 top, first layout
+     - tse
+     - make final-top on the 1.2 partition, stopped in the ECO stage: clock tree -0.7 ps, detailed routing to 0 in 8 iterations, extracted -15.2 ps before the ECO (clocks 55 to 62 ps apart in the tall tracks region)
+     - -15.2 (extracted)
+     - --
+     - +5.0 (FF, after the tree)
+     - 0
+     - 0
+     - 4,585.9 (spine)
+     - e44e00e less one pin
+     - area_1_2.rst
+   * - 1.2 top, clock tree trial with one tap
+     - tse
+     - the same placement, one tap at the tracks region's centre: -2.8 ps after the tree, 62 ps between launch and capture clocks
+     - -2.8
+     - -2.8
+     - +5.1 (FF)
+     - --
+     - --
+     - --
+     - 8381ae6 (scratch copy of cts.tcl)
+     - area_1_2.rst

@@ -25,8 +25,9 @@ per partition in place of the four matchers' own, outlines derived from
 their content, a spine whose width is set by what it holds, and spare cells
 at both levels. Its partition is laid out and signed off (`SIGNOFF PASS
 tse_station: 28 passed`, recorded, on the layout of commit 00a12d7). Its
-top is being laid out on that partition; the first run's figures are in
-`runs/area_1_2.rst`. The release run of 1.2 is still to come, and
+top's first layout on that partition routed to no violation but read
+-15.2 ps of setup at SS on the extracted layout before its ECO stage, and
+was not finished (`runs/area_1_2.rst`). The release run of 1.2 is still to come, and
 `tb/pending` lists what is open.
 
 ## Targets
@@ -71,6 +72,8 @@ minimum RC, both with 5% derates and the specification's uncertainty.
 | Spine width and top die | 40 um, 74,491 um2 | 36.450 um, 65,723 um2 | the same |
 | Top setup at placement (ideal clocks) | -5.7 ps | +4.0 ps | the same |
 | Top setup after the clock tree (SS) | +19.9 ps | -0.7 ps | the same |
+| Top detailed routing | 11 iterations to 0 | 8 iterations to 0 | the same |
+| Top setup, extracted, before the ECO stage (SS) | met | -15.2 ps | the same |
 
 Figures that got worse are explained in `runs/area_1_2.rst`: the spine
 holds 718 more placed cells, 392 of them spare cells, and setup after the clock tree fell because the
@@ -81,13 +84,15 @@ path whose clocks arrive 55 ps apart.
 
 `tb/pending` lists the open items that sign-off reads. What is open:
 
-- Release 1.2's top is being laid out for the first time on the 1.2
-  partition (`runs/area_1_2.rst`). After its clock tree, setup at SS was
-  -0.7 ps on one endpoint, against +19.9 ps in 1.1: the track builder now
-  spreads over a 268 um region, and registers of its worst paths arrive 55
-  to 62 ps apart, with one tap or two. That run's floorplan also put one
-  pin 8 nm inside its 0.5 um clearance, which the committed floorplan
-  corrects.
+- Release 1.2's top has been laid out once on the 1.2 partition, as far
+  as its routing (`runs/area_1_2.rst`). After its clock tree, setup at SS
+  was -0.7 ps on one endpoint, against +19.9 ps in 1.1, and on the
+  extracted routed layout -15.2 ps, where 1.1 met: the track builder and
+  sequencer now spread over a 268 um region, and registers of the worst
+  paths arrive 55 to 62 ps apart, with one clock tap for the region or
+  two. Detailed routing converged to no violation in 8 iterations. That
+  run's floorplan also put one pin 8 nm inside its 0.5 um clearance, which
+  the committed floorplan corrects.
 - The release run of 1.2 (`make signoff SIGNOFF_FLAGS=--release` from a
   fresh clone, with every step passing and its wall time) is still to come,
   and with it the top's sign-off, flat timing over both levels, the scan
