@@ -274,11 +274,30 @@ BENCH_TESTS := $(shell $(PYTHON) -c 'import json; print(" ".join(dict.fromkeys(a
   for a in json.load(open("$(TSE_DESIGN)"))["bench"]["plusargs"])))') frame_error_flight
 -include tb/bench.mk
 
+# rst_n falling in each cycle of a core-domain read, in Verilator
+READ_CUT_DIR = $(BUILD)/read_cut
+READ_CUT_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) tb/read_cut/tse_read_cut_tb.sv
+READ_CUT_PROGRAM = $(READ_CUT_DIR)/obj/tse_read_cut_tb
+
+$(READ_CUT_PROGRAM): $(READ_CUT_SOURCES)
+	@mkdir -p $(READ_CUT_DIR)
+	verilator --binary --timing --top-module tse_read_cut_tb -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(THREADS) --build-jobs $(THREADS) -O1 \
+	  -Mdir $(READ_CUT_DIR)/obj -o tse_read_cut_tb $(READ_CUT_SOURCES) > $(READ_CUT_DIR)/build.log 2>&1 \
+	  || { tail -20 $(READ_CUT_DIR)/build.log; exit 1; }
+
+.PHONY: read-cut
+read-cut: $(READ_CUT_PROGRAM)
+	$(READ_CUT_PROGRAM) +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) +seed=$(BENCH_SEED) \
+	  +period_ns=$(BENCH_PERIOD_NS) > $(READ_CUT_DIR)/run.log 2>&1 || true
+	@grep -v '^- ' $(READ_CUT_DIR)/run.log | tail -8
+	@grep -v '^- ' $(READ_CUT_DIR)/run.log | tail -1 | grep -qx 'BENCH PASS'
+
 model:
 	@if [ -d model ]; then $(PYTHON) model/test_model.py; fi
 
 # continuous integration, every step run
-CI_STEPS := ci-function ci-station-design place-station early-station early-top check-floorplan check-floorplan-early-top
+CI_STEPS := ci-function read-cut ci-station-design place-station early-station early-top check-floorplan check-floorplan-early-top
 
 ci-function:
 	$(SIGNOFF) run signoff/tse.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/tse.function

@@ -146,7 +146,8 @@ Limits, errors and mode changes
      - Gated store and threshold registers kept power-up values through
        reset, since their gates stayed closed.
      - serious
-     - Clock gates open while their domain is in reset.
+     - The clock gate of every register with a reset opens while its domain
+       is in reset.
      - ``core_reset``, ``both_resets``, gate-level runs from random and
        all-ones starts, the four-state reset run
    * - E3
@@ -506,11 +507,16 @@ Closure
        core reset in ten in mid-traffic). The 1.0 specification said that
        such an access always completes with ``apb_pslverr``.
      - serious
-     - None in the RTL of 1.1. The 1.1 interface notes state that such an
-       access completes without ``apb_pslverr`` and promise nothing of the
-       read data. Taking the read data register out of reset would keep
-       the data.
-     - open; no bench run reads the data of an access cut by ``rst_n``
+     - Release 1.2: the read data register of ``cfg_sequencer`` has no
+       reset, and its clock gate opens only when an access finishes, so a
+       read cut by ``rst_n`` completes with ``apb_pslverr`` or returns its
+       data (Interface, Where requests meet).
+     - the bench ``tse_read_cut_tb`` (``tb/read_cut/``), which cuts
+       register, alignment-table and extrapolation-table reads with
+       ``rst_n`` at every offset of the handshake and checks the data of
+       every read that completes without ``apb_pslverr``. It runs as an
+       extra bench of sign-off and in ``make read-cut``, and fails on the
+       RTL of 1.1.
    * - C15
      - Seen in the same stand-alone simulation, at ``pclk`` periods of 1.19 ns and
        less (under about three ``clk`` periods): the sequencer can copy the
@@ -518,9 +524,11 @@ Closure
        mixed or cleared command. It cannot happen at the specified 10 ns,
        and no reset length avoids it.
      - minor
-     - None; the specified ``pclk`` is 11 ``clk`` periods. Keeping the held
-       command through ``presetn`` would remove it.
-     - open; the bench runs ``pclk`` at 2 ns and 10 ns
+     - None in the RTL. The interface allows ``pclk`` periods of five
+       ``clk`` periods (4.5 ns) and more. Keeping the held command through
+       ``presetn`` would remove it.
+     - open; the bench runs ``pclk`` at 2 ns and 10 ns, and its 2 ns runs
+       lie below the allowed periods
 
 Release 1.2
 -----------

@@ -185,19 +185,17 @@ module cfg_sequencer
     end
   end
 
+  // No reset here: a core reset may fall after the acknowledge has reached
+  // pclk, and the APB side then still takes this word as the read data.
   clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (finish || !rst_n),
+    .enable    (finish),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (!rst_n) begin
-      core_read_data <= '0;
-    end else begin
-      core_read_data <= read_value;
-    end
+    core_read_data <= read_value;
   end
 
 endmodule

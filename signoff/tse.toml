@@ -23,6 +23,13 @@ files = ["tb/models/DFFASRHQNx1_ASAP7_75t_R.sv", "tb/models/ICGx1_ASAP7_75t_R.sv
          "tb/models/fakeram_256x64.sv", "tb/tse_tb.sv"]
 plusargs = ["+test=frame_error_flight +cases=tests/cases"]
 
+# rst_n falling in each cycle of a core-domain read
+[[extra_bench]]
+top = "tse_read_cut_tb"
+files = ["tb/models/DFFASRHQNx1_ASAP7_75t_R.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram7_256x32.sv",
+         "tb/models/fakeram_256x64.sv", "tb/read_cut/tse_read_cut_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Release 1.2's own goal, from the specification's sizes: two partition
 # widths and the spine by two partition heights and the channel.
 [[goal]]

@@ -122,15 +122,15 @@ path whose clocks arrive 55 ps apart.
   matching. A muon that crosses the 11/0 sector edge keeps only its
   sector-0 track, and tracks of different crossings are not compared
   (doc/design_review.rst).
-- Deriving 1.1's reset lengths found three weaknesses that releases 1.1 and
-  1.2 share, seen in a stand-alone simulation of the handshake units that
-  the repository does not keep (design review, C13 to C15): a release of
-  `rst_n` 38 to 66 ns after `presetn` can carry out a transfer that already
-  completed with `apb_pslverr` (the documents require the core side to
-  leave reset first); a read cut by `rst_n` after its acknowledge reached
-  `pclk` completes without `apb_pslverr` with cleared data; and at a `pclk`
-  under about three core periods a command can be copied while `presetn`
-  clears it.
+- Releases 1.1 and 1.2 share two weaknesses of the reset handshake, seen
+  in a stand-alone simulation of the handshake units that the repository
+  does not keep (design review, C13 and C15): a release of `rst_n` 38 to
+  66 ns after `presetn` can carry out a transfer that already completed
+  with `apb_pslverr` (the documents require the core side to leave reset
+  first), and at a `pclk` under about three core periods a command can be
+  copied while `presetn` clears it. A third, a read cut by `rst_n` that
+  completed without `apb_pslverr` with cleared data (C14), is mended in
+  1.2.
 - Verilator's scan shift is two-state, so an unknown value in a chain is
   not seen.
 - The same scripts routed the 1.1 partition in eleven iterations on one
