@@ -383,7 +383,8 @@ reset for two ``pclk`` cycles after its own reset ends (Interface, Reset
 lengths). From
 the third ``clk`` edge after ``rst_n`` falls the segment inputs are ignored,
 and ``trk_valid`` and the exchange valid bits are low. While ``rst_n`` is
-low a core-domain APB access completes at once with ``apb_pslverr``.
+low a core-domain APB access completes in its first access cycle with
+``apb_pslverr``.
 Tables are not reset, so software loads them after every power-up.
 Thresholds return to their reset values with every ``rst_n``.
 

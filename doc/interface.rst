@@ -26,7 +26,8 @@ Top-level ports
    * - ``pclk``
      - 1
      - in
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns, or any period of at least five ``clk`` periods
+       (4.5 ns), asynchronous to ``clk``
    * - ``presetn``
      - 1
      - in
@@ -183,7 +184,10 @@ Partition ports (``tse_station``)
    * - ``rst_n``
      - 1
      - in
-     - core reset synchronizer output, registered once
+     - the spine's core reset. The partition registers it once more, so its
+       registers are in reset from the second edge that samples it low and
+       run from the second edge that samples it high. It must stay low for
+       at least four edges.
    * - ``seg_in0``, ``seg_in1``
      - 32
      - in
@@ -239,7 +243,9 @@ Partition ports (``tse_station``)
    * - ``cfg_rdata``
      - 64
      - out
-     - read data, valid with ``cfg_ack``, else zero
+     - read data, valid with ``cfg_ack``, else zero. It is zero for a
+       write. An alignment or register read fills the low bits, and the rest
+       are zero.
    * - ``scan_en``
      - 1
      - in
@@ -249,22 +255,25 @@ Partition ports (``tse_station``)
      - in, out
      - two chains, stitched after placement
 
-``cfg_addr`` targets: 0 alignment table, 1 extrapolation table, 2 registers.
-The copy bit selects which lane's table a read returns. A write always goes to
-both copies in the same cycle. MB1's ``ext_from_inner`` and MB4's
-``ext_from_outer`` are tied low at the top, so they carry no valid
-extrapolation.
+``cfg_addr`` targets: 0 alignment table, 1 extrapolation table, 2 and 3 registers.
+Register indices are 0 SECTOR_PITCH, 1 ANGLE_THRESHOLD, 2 SEGMENT_ERRORS and
+3 FRAME_ERRORS. Other indices read zero and ignore writes. The copy bit
+selects which lane's table a read returns. A write always goes to both copies
+in the same cycle. The window registers of edge 10 use a new SECTOR_PITCH or
+ANGLE_THRESHOLD from the edge after the one that raises ``cfg_ack``. MB1's
+``ext_from_inner`` and MB4's ``ext_from_outer`` are tied low at the top, so
+they carry no valid extrapolation.
 
 APB register map
 ----------------
 
 Every address is a byte address of a 32-bit word. An access to any other
-address, including one that is not word-aligned, completes with
-``apb_pslverr`` and read data zero. Bits outside a register's field read as
-zero and ignore writes. A write with
-``apb_pstrb`` other than ``4'b1111`` completes with ``apb_pslverr`` and
-changes nothing. A write to ID or STATUS completes without
-``apb_pslverr`` and changes nothing.
+address, including one that is not word-aligned, completes in its first
+access cycle with ``apb_pslverr`` and read data zero. Bits outside a
+register's field read as zero and ignore writes. A write with ``apb_pstrb``
+other than ``4'b1111`` completes in its first access cycle with
+``apb_pslverr`` and changes nothing. A write to ID or STATUS with all four
+strobes completes without ``apb_pslverr`` and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +292,9 @@ changes nothing. A write to ID or STATUS completes without
      - pclk
      - RO
      - --
-     - [0] core domain in reset
+     - [0] core domain in reset, the spine's core reset state (set at the
+       second ``clk`` edge after ``rst_n`` falls, cleared at the fourth after
+       it rises) through two ``pclk`` stages, as sampled at the setup edge
    * - ``0x0010`` CANCEL_DISTANCE
      - clk
      - RW
@@ -327,9 +338,11 @@ address writes both copies. A read returns copy ``c``.
 Extrapolation table half: address ``0x4000 + s*0x1000 + c*0x800 + a*8 +
 h*4``, with ``h`` 0 for bits [31:0] and 1 for bits [63:32]. A write to
 ``h = 0`` only loads a staging register in the pclk domain and completes at
-once. A write to ``h = 1`` writes the word ``{pwdata, staging}`` into both
-copies. A read of either half reads the word of copy ``c`` and returns that
-half. The staging register is reset by ``presetn``.
+once. A low-half write completes without ``apb_pslverr``, even while the core
+is in reset. A write to ``h = 1`` writes the word ``{pwdata, staging}`` into
+both copies. A read of either half reads the word of copy ``c`` and returns
+that half. The staging register keeps its value until the next low-half
+write, and is reset by ``presetn``.
 
 Writing station 1's (MB2's) SECTOR_PITCH also loads the spine's copy of it,
 which moves MB2 predictions into a track's sector.
@@ -338,13 +351,14 @@ Transfers
 ---------
 
 A transfer starts on ``apb_psel`` alone, so a setup phase that a reset
-release hides does not lose it. pclk-domain registers answer in the first
-access cycle once the previous core-domain handshake has returned to idle. A
+release hides does not lose it. ID, STATUS and low-half writes answer in
+the first access cycle. A
 core-domain access holds ``apb_pready`` low until the acknowledge returns
-from ``clk``. A register access takes about 6 ``pclk`` cycles at 10 ns,
-setup cycle included. A table access waits in addition for its slot, at most 28 ``clk``
-cycles after it reaches the partition, whatever the segment links and
-``seg_frame`` carry.
+from ``clk``. At the design clocks a register access completes at the fifth
+``pclk`` edge after its setup edge (6 cycles, setup included), once the
+previous core-domain handshake has returned to idle. A table access waits in
+addition for its slot, which begins at most 29 ``clk`` edges after the
+partition samples its request, whatever the segment links and ``seg_frame`` carry.
 
 Where requests meet
 -------------------
@@ -362,18 +376,18 @@ Where requests meet
      - Written in the same cycle by one slot, so they never differ after the acknowledge.
    * - Slot forced after 28 cycles without one
      - A valid segment in that cycle is dropped and counted in SEGMENT_ERRORS; its store slot is written invalid.
-   * - Threshold write during traffic
-     - Takes effect in one cycle between request and acknowledge; tracks in that window may use either value.
+   * - Core-domain register access during traffic
+     - A threshold write, or a counter read or clear, acts in one cycle between request and acknowledge. Tracks in that window may use either value at each step that reads it, and the spine's copy of MB2's pitch may change in a different cycle from the partition's. An error counted in the cycle of a clear is lost.
    * - ``rst_n`` during a core-domain access
-     - The access completes with ``apb_pslverr``. If its acknowledge reaches ``pclk`` before the core reset state does, it completes without ``apb_pslverr`` and a write has taken effect. The order is free within the synchronizer delay. A table write in progress is either done in both copies or not at all.
+     - The access completes with ``apb_pslverr``. If its acknowledge reaches ``pclk`` before the core reset state does, it completes without ``apb_pslverr``. A read then returns the value read, and a write has taken effect. A read that completes with ``apb_pslverr`` returns zero. The order is free within the synchronizer delay. A table write in progress is either done in both copies or not at all, so a table write that completes with ``apb_pslverr`` may have been done.
    * - Core-domain access while ``rst_n`` is low
-     - Completes at once with ``apb_pslverr``.
+     - Completes in its first access cycle with ``apb_pslverr``.
    * - Core-domain access in the first ``pclk`` cycle after ``rst_n`` rises
      - Completes with ``apb_pslverr`` or normally; the order is free within the synchronizer delay.
    * - ``presetn`` during a core-domain access
      - An operation that the core side has copied still completes (a write takes effect), but its acknowledge is dropped. One not yet copied is lost. Which of the two happens is free only within the synchronizer delay. A core-domain access that starts after ``presetn`` is served once the copied operation has ended, so it can wait for one table access in addition to its own.
    * - ``presetn`` low
-     - From the third ``pclk`` edge after the fall until the fifth after the rise, where the first transfer can start, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low and no transfer is accepted. ``presetn`` also clears the pclk copy of the core reset state, which reads 0 (not in reset) until the seventh ``pclk`` edge after the rise. While ``rst_n`` is still low, a STATUS read in the first transfer therefore returns 0, and a core-domain access in it completes with ``apb_pslverr`` only at that edge.
+     - From the third ``pclk`` edge after the fall until the fifth after the rise, where the first transfer can start, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low and no transfer is accepted. ``presetn`` also clears the pclk copy of the core reset state, which reads 0 (not in reset) until the seventh ``pclk`` edge after the rise. While ``rst_n`` is still low, a STATUS read in the first transfer therefore returns 0, and a core-domain access in it raises ``apb_pready`` and ``apb_pslverr`` only at that edge, so it completes at the eighth.
    * - ``rst_n`` low
      - From the third ``clk`` edge after the fall, segments are ignored and ``trk_valid`` and the exchange valid bits are low.
    * - Both resets together
@@ -382,8 +396,10 @@ Where requests meet
 Reset lengths
 -------------
 
-Both clocks must run while a reset is low. Each reset must last until every
-register of its own domain is in reset and the other domain has acted on it.
+Both clocks must run while a reset is low. Outside the resets either clock
+may stop. A core-domain access then waits for ``clk``. Each reset must last
+until every register of its own domain is in reset and the other domain has
+acted on it.
 
 .. list-table::
    :header-rows: 1

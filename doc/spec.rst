@@ -387,10 +387,11 @@ count is the held one's plus one (at most 11) with the same crossing tag.
 
 Across the 11/0 edge the sector-0 seeds cannot see sector 11 of their
 crossing. The spine therefore records, in every frame cycle 0, the crossing
-tag and the sector-0 references (station and reference) of every group formed
-in that cycle; the record is reloaded even when empty. A group of frame cycle
-11 with the same tag that holds a recorded reference is removed. Such a group
-still gives its entries to a held sector-10 group that it shares with. Such a muon keeps the track of its
+tag and the sector-0 references (station and reference) of the entries chosen
+by every group formed in that cycle; the record is reloaded even when empty.
+A group of frame cycle 11 with the same tag whose chosen entries hold a
+recorded reference is removed. Such a group still gives its entries to a held
+sector-10 group that it shares with. Such a muon keeps the track of its
 sector-0 stations alone; this is a listed limitation.
 
 Tracks of different crossings are not compared with each other.
@@ -462,12 +463,13 @@ the transfer and drops the request, and the core side drops the acknowledge.
 Partitions receive their configuration bus from ``cfg_sequencer``. A
 partition register access completes in the cycle after the partition samples
 the request. A table access waits in ``table_access`` for a slot: a cycle
-whose frame count at edge 1 is 12 to 27. After 28 cycles without a slot the
-next cycle is taken regardless, and any valid segment of that cycle is
-dropped and counted. A slot travels down both lanes' pipelines in place of a
-segment, writes or reads the alignment table at edge 2 and the extrapolation
-table at edge 6 in both copies at once, and returns read data of the
-selected copy. The acknowledge leaves at edge 8 of the slot.
+whose frame count at edge 1 is 12 to 27. The wait starts with the cycle whose
+edge 1 comes one edge after the partition samples ``cfg_req``. After 28
+cycles without a slot the next cycle is taken regardless, and any valid
+segment of that cycle is dropped and counted. A slot travels down both lanes'
+pipelines in place of a segment, writes or reads the alignment table at edge
+2 and the extrapolation table at edge 6 in both copies at once, and returns
+read data of the selected copy. The acknowledge leaves at edge 8 of the slot.
 
 Resets and domains
 ------------------
@@ -487,19 +489,25 @@ release to first spine edge in operation  5th edge after the rise
 release to first partition edge           6th edge after the rise
 ========================================= ==================================
 
+With ``test_mode`` high the release counts are the 3rd edge (spine) and the
+4th (partition). The assertion counts are unchanged.
+
 A segment sampled at the fifth ``clk`` edge after ``rst_n`` rises is the
 first that is accepted. From the third edge after ``rst_n`` falls the segment
 inputs are ignored and ``trk_valid`` and the exchange valid bits are low.
-Clock gates open while their domain is in reset. Tables are not reset.
-Thresholds are reset by ``rst_n``.
+The clock gate of every register with a reset opens while its domain is in
+reset. The read data register of ``cfg_sequencer`` has no reset, so
+``rst_n`` neither clears nor changes read data on its way to ``pclk``. Tables
+are not reset. Thresholds are reset by ``rst_n``.
 
 The core reset state is synchronized into ``pclk`` and the APB reset state
 into ``clk``. While the core is in reset an access to a core-domain address
-completes at once with ``apb_pslverr``, and a pending one is completed so.
-An operation that ``cfg_sequencer`` has copied completes within its bound
-even if ``presetn`` falls, but its acknowledge is dropped. A core-domain
-access that starts after ``presetn`` is served once that operation has
-ended.
+completes in its first access cycle with ``apb_pslverr``. A pending one
+completes with ``apb_pslverr`` unless its acknowledge reaches ``pclk`` first
+(Interface, Where requests meet). An operation that ``cfg_sequencer`` has
+copied completes within its bound even if ``presetn`` falls, but its
+acknowledge is dropped. A core-domain access that starts after ``presetn`` is
+served once that operation has ended.
 
 ``rst_n`` and ``presetn`` must each be held low for at least 4 ``pclk``
 periods and at least 4 ``clk`` periods (40 ns at the design clocks), with
