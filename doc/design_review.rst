@@ -366,18 +366,20 @@ Closure
        with the mutant written both ways (kept value and loaded seed
        angle), from four start states, and every run passed; a
        module-level proof did not conclude in 20 minutes. Release 1.2's
-       RTL moves the draw: the top catches 28 of 30 and 18 of 20 in control
+       RTL moves the draw: the top catches 29 of 30 and 18 of 20 in control
        logic, against 29 and 19 on the 1.1 layout, and the partition 30 of
-       30 and 17 of 20 as before (*Release 1.2: window select*). The new
-       survivor ``track_builder.sv:483`` (bit 7 of ``group_winner[i][t] &
-       same[c][t]`` stuck at 0) is the term of MB4's lane-1 seed against
+       30 and 17 of 20 as before (*Release 1.2: window select*, *Read cut
+       by a core reset*). Before the read data register lost its reset the
+       top caught 28 of 30, and its extra survivor
+       ``track_builder.sv:483`` (bit 7 of ``group_winner[i][t] &
+       same[c][t]`` stuck at 0) was the term of MB4's lane-1 seed against
        itself, ``group_winner[4][3][7] & same[7][3][7]``, which is always 0:
        the two entries are MB4 lane-1 seeds of consecutive frame cycles,
        whose references differ in sector, or in tag where the count
-       restarts at 0. With the others (``:541``, ``:265``,
+       restarts at 0. The others (``:541``, ``:265``,
        ``table_access.sv:92`` and ``candidate_store.sv:35`` and ``:36``)
-       it stays unobservable, so no test can raise the top to 1.1's
-       counts. ``table_access.sv:92`` also selects which lane reloads its
+       stay unobservable, so no test can raise the top to 1.1's control
+       count. ``table_access.sv:92`` also selects which lane reloads its
        held table words on a configuration read, and those words reach only
        samples whose valid bit is low until the lane's next segment reads
        the table again. The argument for ``candidate_store.sv:35`` holds at
@@ -594,8 +596,10 @@ holds under the condition S0.
      - serious
      - The count includes the link, the clock trunk, resets and scan at
        the densest row, and tracks are kept for the link.
-     - global route overflow and the MB2 to MB3 link's slack at the first
-       top placement; still to run
+     - global route overflow (0 in both 1.2 top runs) and the MB2 to MB3
+       link's slack at top placement (+292.6 ps from MB2 to MB3 and
+       +247.4 ps back at SS, ideal clocks, second 1.2 top run,
+       *Release 1.2: layouts of the area recovery*)
    * - S3
      - The count of M7 pins ignored the top's M7 straps (0.544 um pairs at
        10.8 um pitch), which block about 15% of any M7 edge.
@@ -617,8 +621,8 @@ holds under the condition S0.
        one set per matcher or one per pair of matchers, and the set is
        chosen from the first placed partition.
      - placed timing of the partition at SS with the edge-10 to edge-11
-       paths listed, which chooses one set per matcher or per pair; still
-       to run
+       paths listed, which chose one set per pair (+74.4 ps, against
+       +111.4 ps per matcher, *Release 1.2: window select*)
 
 Limitations kept
 ----------------

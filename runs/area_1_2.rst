@@ -131,6 +131,51 @@ same point. The ECO stage, the final stage and the top's sign-off were not
 run: the session ended in the ECO stage. The own checks, the scan shift,
 the four-state run and the hand-off of 1.2 were not run either.
 
+Second top run
+--------------
+
+Both levels were built again from commit d68b3fb (the partition's sources
+are those of 00a12d7, the spine carries the read data register without
+reset, ``runs/read_cut.rst``), on the floorplan of e44e00e. The partition
+came out as before, figure for figure: +29.4 ps setup at SS and +11.8 ps
+hold at FF after its ECO stage, and ``signoff run
+signoff/tse_station.toml`` gave ``SIGNOFF PASS tse_station: 29 passed``
+with 25,759 cells, 4,612.4 um2 and 25.67 mW.
+
+On the new top placement (+1.3 ps at SS, ideal clocks) two clock trees were
+built side by side: the committed ``flow/tse/cts.tcl`` and a copy that cuts
+every region taller than 80 um into bands of equal height, each with a tap
+at its middle (four bands of 66.9 um for the tracks region). The banded
+tree was worse, and the committed one was kept::
+
+    tree                  setup SS   failing   hold FF   tracks taps, min / mean / max (ps)
+    committed, two taps   +3.0 ps    0         +5.0 ps   393.2 / 399.9 / 409.8, 394.4 / 402.9 / 414.9
+    four bands            -2.7 ps    3         +5.0 ps   380.6 / 413.8 / 419.0 (band 0) ... 395.2 / 408.4 / 414.9
+
+On this placement the two taps of the tracks region spread over 17 and
+20 ps, not the 55 to 62 ps of the first run's placement. The worst path
+after either tree is an exchange input port into ``u_wheel_exchange``
+(``xch_e_in[62]`` to ``neighbour_sector[1][7]``, +3.0 ps; with bands
+``xch_w_in[37]`` to ``neighbour_qcode[1][1]``, -2.7 ps). The port budget
+counts from the spine registers' mean arrival (431.1 ps, with bands
+437.8 ps), while the capturing registers stand at 390.9 and 391.6 ps: the
+bands raised the mean by 6.8 ps and the port paths lost it. The first
+run's spread therefore came with its placement of the track builder's
+registers and not with the tree's structure.
+
+With the committed tree the second top run went on::
+
+    global route (SS): setup -14.9 ps (8 endpoints), hold at FF -1.3 ps (1)
+    after repair:      setup +9.0 ps, hold +12.8 ps at SS and +5.0 ps at FF
+    detailed routing:  30,037 violations after the first iteration, 11,285, 11,145
+
+Global routing had no overflow. Its detailed routing was still running
+when the session's work had to land, so the ECO stage, the final stage,
+the top's sign-off, flat timing, the scan shift of the top and the
+hand-off were not run on it. The four-state run (``make four-state``) and
+the partition's scan-shift probe (``make scan-shift-probe``) passed on
+d68b3fb.
+
 Not run on either level: flat timing over both levels (``make checks``),
 ``make scan-shift-final`` and ``make handoff``. The partition's scan shift
 was run on its placed database (2 chains of 2,886 flops) only through

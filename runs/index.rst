@@ -494,3 +494,36 @@ without taps. The commit is the one whose files made the run.
      - --
      - 8381ae6 (scratch copy of cts.tcl)
      - area_1_2.rst
+   * - 1.2 partition, second build
+     - tse_station
+     - make final-station, then signoff run: SIGNOFF PASS, 29 passed; the first build's figures again
+     - +29.4
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 4,612.4
+     - d68b3fb
+     - area_1_2.rst
+   * - 1.2 top, clock tree with four bands
+     - tse
+     - second placement, the tracks region cut into four bands with a tap each: -2.7 ps after the tree (3 endpoints), against +3.0 ps with the committed tree
+     - -2.7
+     - -4.4
+     - +5.0 (FF)
+     - --
+     - --
+     - --
+     - d68b3fb (scratch copy of cts.tcl)
+     - area_1_2.rst
+   * - 1.2 top, second layout
+     - tse
+     - make final-top: placement +1.3 ps, clock tree +3.0 ps, global route +9.0 ps after repair, detailed routing not finished when the work landed
+     - +9.0 (global route)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - --
+     - 4,303.1 (spine, placed)
+     - d68b3fb
+     - area_1_2.rst

@@ -23,18 +23,22 @@ top of release 1.1 is `runs/top_final.png`.
 signed off.** Release 1.2 recovers area at both levels: one window select
 per partition in place of the four matchers' own, outlines derived from
 their content, a spine whose width is set by what it holds, and spare cells
-at both levels. Its partition is laid out and signed off (`SIGNOFF PASS
-tse_station: 28 passed`, recorded, on the layout of commit 00a12d7). Its
-top's first layout on that partition routed to no violation but read
--15.2 ps of setup at SS on the extracted layout before its ECO stage, and
-was not finished (`runs/area_1_2.rst`). The release run of 1.2 is still to come, and
-`tb/pending` lists what is open.
+at both levels. It also keeps the read data of a read cut by `rst_n`
+(`runs/read_cut.rst`). Its partition is laid out and signed off (`SIGNOFF
+PASS tse_station: 29 passed`, on the layout built from commit d68b3fb,
+whose partition sources are those of 00a12d7). The top has been laid out
+twice on that partition (`runs/area_1_2.rst`). The second layout, of
+commit d68b3fb, carries the read-cut mend; it met setup after its clock
+tree and after repair at global route, and its detailed routing, ECO
+stage, final stage and sign-off are still to come. The release run of 1.2
+is still to come, and `tb/pending` lists what is open.
 
 ## Targets
 
 The 1.1 column is the fourth 1.1 release run (a5cc0e1,
-`runs/eco_1_1.rst`); the 1.2 column is the first 1.2 layouts
-(`runs/area_1_2.rst`, `runs/window_select.rst`). Sign-off's figures, and
+`runs/eco_1_1.rst`); the 1.2 column is the 1.2 partition layout, signed
+off on the build from d68b3fb as on the first from 00a12d7 with the same
+figures (`runs/area_1_2.rst`, `runs/window_select.rst`). Sign-off's figures, and
 the project's checks where the sign-off command does not measure a target.
 The slow corner is SS (0.63 V, 100 C) with maximum RC, the fast one FF with
 minimum RC, both with 5% derates and the specification's uncertainty.
@@ -53,7 +57,7 @@ minimum RC, both with 5% derates and the specification's uncertainty.
 | Top outline (goal) | 65,723 um2 (locked ceiling 74,500) | 74,491 um2 | 65,723 um2 (190.134 x 345.666 um), floorplan |
 | Partition utilization | 54% | 53.8% | 53.8% (4,612 um2 of cells, 55 of taps, 2,107 of SRAM over 12,599 um2) |
 | Partition cells at synthesis (goal) | 25,869 | 32,926 | 25,759 |
-| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20, partition 30 of 30 and 17 of 20 | top 28 of 30 and 18 of 20 (listed miss), partition 30 of 30 and 17 of 20 |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20, partition 30 of 30 and 17 of 20 | top 29 of 30 and 18 of 20 (listed miss), partition 30 of 30 and 17 of 20 |
 | Coverage | 90% lines and branches | top 99.8% and 99.0%, partition 99.4% and 99.2% | top 99.8% and 99.0%, partition 99.5% and 99.2% |
 
 ## Release 1.2 against 1.1
@@ -67,51 +71,70 @@ minimum RC, both with 5% derates and the specification's uncertainty.
 | Partition power (TT) | 26.93 mW | 25.67 mW | partition sign-off, 00a12d7 |
 | Partition setup (SS) and hold (FF) | +14.9 and +10.0 ps | +29.2 and +11.8 ps | partition sign-off, 00a12d7 |
 | Partition wire length | 286,102 um | 185,251 um | partition sign-off, 00a12d7 |
-| Spine cells at synthesis | 26,593 | 26,657 | make final-top, e44e00e less one pin (`runs/area_1_2.rst`) |
-| Spine cells placed | 28,272, 4,213.9 um2 | 28,990, 4,321.1 um2 | the same |
+| Spine cells at synthesis | 26,593 | 26,701 | second top run, d68b3fb (`runs/area_1_2.rst`) |
+| Spine cells placed | 28,272, 4,213.9 um2 | 28,964, 4,303.1 um2 | the same |
 | Spine width and top die | 40 um, 74,491 um2 | 36.450 um, 65,723 um2 | the same |
-| Top setup at placement (ideal clocks) | -5.7 ps | +4.0 ps | the same |
-| Top setup after the clock tree (SS) | +19.9 ps | -0.7 ps | the same |
-| Top detailed routing | 11 iterations to 0 | 8 iterations to 0 | the same |
-| Top setup, extracted, before the ECO stage (SS) | met | -15.2 ps | the same |
+| Top setup at placement (ideal clocks) | -5.7 ps | +1.3 ps | the same |
+| Top setup after the clock tree (SS) | +19.9 ps | +3.0 ps | the same |
+| Top setup after repair at global route (SS) | +29.1 ps | +9.0 ps | the same |
+| Top detailed routing | 11 iterations to 0 | 8 iterations to 0 (first run, e44e00e less one pin) | first top run |
+| Top setup, extracted, before the ECO stage (SS) | met | -15.2 ps (first run) | first top run |
 
 Figures that got worse are explained in `runs/area_1_2.rst`: the spine
-holds 718 more placed cells, 392 of them spare cells, and setup after the clock tree fell because the
-track builder, now spread over a 268 um region, has registers on its worst
-path whose clocks arrive 55 ps apart.
+holds about 700 more placed cells, 392 of them spare cells, and setup after
+the clock tree is lower than in 1.1. In the first top run the track
+builder's registers on its worst path, spread over a 268 um region, had
+clocks 55 ps apart; on the second run's placement the region's two taps
+spread over 17 and 20 ps, and the worst path after the tree is an exchange
+input port.
 
 ## Open items
 
 `tb/pending` lists the open items that sign-off reads. What is open:
 
-- Release 1.2's top has been laid out once on the 1.2 partition, as far
-  as its routing (`runs/area_1_2.rst`). After its clock tree, setup at SS
-  was -0.7 ps on one endpoint, against +19.9 ps in 1.1, and on the
-  extracted routed layout -15.2 ps, where 1.1 met: the track builder and
-  sequencer now spread over a 268 um region, and registers of the worst
-  paths arrive 55 to 62 ps apart, with one clock tap for the region or
-  two. Detailed routing converged to no violation in 8 iterations. That
-  run's floorplan also put one pin 8 nm inside its 0.5 um clearance, which
-  the committed floorplan corrects.
+- Release 1.2's top has been laid out twice on the 1.2 partition
+  (`runs/area_1_2.rst`). The first run, on a floorplan that put one pin
+  8 nm inside its clearance, routed to no violation in 8 iterations but
+  read -15.2 ps of setup at SS on the extracted layout before its ECO
+  stage. The second run, of d68b3fb, met setup after its clock tree
+  (+3.0 ps) and after repair at global route (+9.0 ps); its detailed
+  routing, ECO and final stages and the top's sign-off have still to run.
+  A clock tree that cuts the tall tracks region into four bands was tried
+  on the second placement and gave -2.7 ps, so the committed tree stays.
 - The release run of 1.2 (`make signoff SIGNOFF_FLAGS=--release` from a
   fresh clone, with every step passing and its wall time) is still to come,
   and with it the top's sign-off, flat timing over both levels, the scan
-  shift through every chain, the four-state run and the hand-off of 1.2.
-- At the top the mutant draw of the 1.2 RTL catches 28 of 30 and 18 of 20
+  shift through every chain and the hand-off of 1.2. The four-state run
+  and the partition's scan-shift probe passed on d68b3fb.
+- At the top the mutant draw of the 1.2 RTL catches 29 of 30 and 18 of 20
   in control logic, against 29 and 19 on the 1.1 draw (the bars are 26 and
-  14). The survivors `rtl/track_builder.sv:483`, `:541` and `:265` and
+  14). The survivors `rtl/track_builder.sv:541` and `:265` and
   `rtl/table_access.sv:92` cannot be observed at any output (design review,
   C5), so no test can raise the count; the miss is listed in `tb/pending`.
   The partition catches 30 of 30 and 17 of 20, as in 1.1.
 - The bench allows twelve runs and the locked 1.1 bench has twelve, so
   `frame_error_flight` runs as an extra bench, which sign-off does not run
   at a release. It runs in `make bench` and in every mutant and coverage
-  run.
+  run. The read-cut bench `tse_read_cut_tb` is an extra bench too, run by
+  `make read-cut` in CI and in every mutant and coverage run.
+- The matchers' window-key assertion can fire before the first reset from
+  some random start states (seeds 2, 26 and 30 of Verilator's random
+  reset, in the locked bench's `registers` run and in the read-cut
+  bench): the unreset synchronizer stages can give the partition a low
+  pulse of one edge, which the assertion takes for a reset. Sign-off's
+  runs, `make bench` and `make read-cut` use seed 1, where it does not
+  fire. The assertion is to wait for a reset of the specified four edges;
+  that changes a partition source file, so it waits for the next
+  partition build.
+- The locked bench's 2 ns `pclk` runs lie below the `pclk` periods that
+  the interface allows (five `clk` periods, 4.5 ns, and more). They pass,
+  and the hazard that sets the bound (design review, C15) appears only
+  under 1.19 ns.
 - The spine is 36.450 um wide, set by the nets that run along it on the
   assumption that M5 and M7 together carry the share of their free tracks
   that M5 carried in 1.1 (78.6%). Its busiest line sat at 76.2% on the
-  first 1.2 global route, with M5 alone at 85.8%; detailed routing of the
-  top has still to show that this closes.
+  first 1.2 global route, with M5 alone at 85.8%; the first top run's
+  detailed routing closed to no violation.
 - The partition's floorplan takes 14% growth over the scan netlist; the
   first routed partition filled 53.8% of its core.
 - The 1.1 ECO stage's router stopped on scan-enable pins without access
@@ -159,7 +182,7 @@ does not exist and `make eco-copy` stops.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/` | the self-checking top-level testbench, the four-state reset bench (`tb/reset_x/`), the simulation models for the project's own runs, and `tb/pending`, the list of open items |
+| `tb/` | the self-checking top-level testbench, the four-state reset bench (`tb/reset_x/`), the read-cut bench (`tb/read_cut/`), the simulation models for the project's own runs, and `tb/pending`, the list of open items |
 | `model/` | the bit-exact reference model and its unit checks |
 | `tests/cases/` | bench vectors written by `tests/gen_cases.py` and `tests/gen_flight_cases.py` (generated; regenerate, don't edit) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
@@ -184,7 +207,7 @@ The test command is
     make ci
 
 It runs `signoff run signoff/tse.toml --only lock,design,bench,mutants,coverage`,
-the partition's design check, the partition flow through placement (which
+the read-cut bench (`make read-cut`), the partition's design check, the partition flow through placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), `signoff run --early` on both
 levels (the top on the placed partition's views, in a folder of its own),
@@ -197,7 +220,11 @@ The bench allows twelve runs, and release 1.1's locked bench has twelve.
 The case `frame_error_flight` (frame errors at every offset while
 extrapolations are in flight) therefore runs as an extra bench in both
 sign-off configurations, which sign-off counts for coverage and mutants
-but not at a release run, and in `make bench` beside the twelve.
+but not at a release run, and in `make bench` beside the twelve. The
+bench `tb/read_cut/tse_read_cut_tb.sv` cuts register and table reads with
+`rst_n` at every offset of the handshake and checks the data of every read
+that completes without `apb_pslverr`; it is an extra bench of the top's
+sign-off configuration and runs alone in `make read-cut`.
 
 `make signoff` rebuilds both levels from synthesis to GDS, both ECO stages
 included, with 4 threads and 14 in detailed routing, runs `signoff run` on
