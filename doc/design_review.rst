@@ -606,8 +606,10 @@ holds under the condition S0.
      - minor
      - Pins are counted on free M7 tracks only, or the strap offset is
        moved clear of the pin sections.
-     - the floorplan check of the top's pin layers and sides, and detailed
-       routing with no pin-access error; still to run
+     - the floorplan check of the top's pin layers and sides (CI's
+       ``check-floorplan-early-top``), and detailed routing of both 1.2
+       top runs to no violation (*Release 1.2: layouts of the area
+       recovery*)
    * - S4
      - The plan moved the candidates by the pitch before edge 10, where the
        1.1 matcher registers the raw entries and moves the bounds. One

@@ -167,14 +167,39 @@ With the committed tree the second top run went on::
 
     global route (SS): setup -14.9 ps (8 endpoints), hold at FF -1.3 ps (1)
     after repair:      setup +9.0 ps, hold +12.8 ps at SS and +5.0 ps at FF
-    detailed routing:  30,037 violations after the first iteration, 11,285, 11,145
+    detailed routing:  30037, 11285, 11145, 1011, 160, 13, 8, 3, 3, 0 violations
 
-Global routing had no overflow. Its detailed routing was still running
-when the session's work had to land, so the ECO stage, the final stage,
-the top's sign-off, flat timing, the scan shift of the top and the
-hand-off were not run on it. The four-state run (``make four-state``) and
-the partition's scan-shift probe (``make scan-shift-probe``) passed on
-d68b3fb.
+Global routing had no overflow, and detailed routing converged to no
+violation in ten iterations. On the extracted routed layout the ECO
+stage's first reading at SS was -14.7 ps (70 endpoints within its repair
+margin), from ``u_track_builder/nearer[2][0]`` to ``track[55]``::
+
+    435.18  clock network delay (propagated)   launch
+   1228.68  data arrival time
+    358.15  clock network delay (propagated)   capture
+    -15.76  slack (VIOLATED)
+
+The two registers' clocks are 77 ps apart once the tree is extracted,
+where the tracks taps spread over 17 and 20 ps on the estimates after the
+tree, and the first run read the same pattern (432.0 against 375.0 ps).
+So both top runs lose their setup to the register trees of the tracks
+region between the tree's estimate (every clock wire on M5) and its
+routed and extracted wires, not to the tree's structure. Mending that
+(the tree's leaf wires kept on the layers it is estimated on, or the
+spread measured and balanced again after global routing) is the next
+step.
+
+The ECO stage then stopped inside ``repair_timing`` on the routed
+database::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco.tcl, 141 GRT-0703
+
+It had not reached this point in the first run, and the 1.1 top passed
+it. The final stage, the top's sign-off, flat timing, the scan shift of
+the top and the hand-off were not run on either 1.2 top. The four-state
+run (``make four-state``) and the partition's scan-shift probe (``make
+scan-shift-probe``) passed on d68b3fb.
 
 Not run on either level: flat timing over both levels (``make checks``),
 ``make scan-shift-final`` and ``make handoff``. The partition's scan shift

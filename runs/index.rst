@@ -518,12 +518,12 @@ without taps. The commit is the one whose files made the run.
      - area_1_2.rst
    * - 1.2 top, second layout
      - tse
-     - make final-top: placement +1.3 ps, clock tree +3.0 ps, global route +9.0 ps after repair, detailed routing not finished when the work landed
-     - +9.0 (global route)
-     - 0
-     - +5.0 (FF)
-     - 0
+     - make final-top: placement +1.3 ps, clock tree +3.0 ps, global route +9.0 ps after repair, detailed routing to 0 in 10 iterations, extracted -14.7 ps (clocks 77 ps apart in the tracks region), ECO stage stopped in repair_timing (GRT-0703)
+     - -14.7 (extracted)
      - --
+     - +5.0 (FF, after the tree)
+     - 0
+     - 0
      - 4,303.1 (spine, placed)
      - d68b3fb
      - area_1_2.rst

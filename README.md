@@ -29,8 +29,10 @@ PASS tse_station: 29 passed`, on the layout built from commit d68b3fb,
 whose partition sources are those of 00a12d7). The top has been laid out
 twice on that partition (`runs/area_1_2.rst`). The second layout, of
 commit d68b3fb, carries the read-cut mend; it met setup after its clock
-tree and after repair at global route, and its detailed routing, ECO
-stage, final stage and sign-off are still to come. The release run of 1.2
+tree and after repair at global route and routed to no violation, but
+read -14.7 ps of setup at SS once extracted, and its ECO stage stopped in
+`repair_timing` (GRT-0703). Its final stage and sign-off are still to
+come. The release run of 1.2
 is still to come, and `tb/pending` lists what is open.
 
 ## Targets
@@ -77,16 +79,15 @@ minimum RC, both with 5% derates and the specification's uncertainty.
 | Top setup at placement (ideal clocks) | -5.7 ps | +1.3 ps | the same |
 | Top setup after the clock tree (SS) | +19.9 ps | +3.0 ps | the same |
 | Top setup after repair at global route (SS) | +29.1 ps | +9.0 ps | the same |
-| Top detailed routing | 11 iterations to 0 | 8 iterations to 0 (first run, e44e00e less one pin) | first top run |
-| Top setup, extracted, before the ECO stage (SS) | met | -15.2 ps (first run) | first top run |
+| Top detailed routing | 11 iterations to 0 | 10 iterations to 0, 72 min, 20.9 GB peak | the same |
+| Top setup, extracted, before the ECO stage (SS) | met | -14.7 ps (first run -15.2 ps) | the same |
 
 Figures that got worse are explained in `runs/area_1_2.rst`: the spine
 holds about 700 more placed cells, 392 of them spare cells, and setup after
-the clock tree is lower than in 1.1. In the first top run the track
-builder's registers on its worst path, spread over a 268 um region, had
-clocks 55 ps apart; on the second run's placement the region's two taps
-spread over 17 and 20 ps, and the worst path after the tree is an exchange
-input port.
+the clock tree is lower than in 1.1. In both top runs the extracted layout
+loses setup on track-builder paths whose clocks arrive 57 to 77 ps apart,
+where the tree's estimate after it was built put the region's two taps
+within 17 and 20 ps.
 
 ## Open items
 
@@ -97,10 +98,16 @@ input port.
   8 nm inside its clearance, routed to no violation in 8 iterations but
   read -15.2 ps of setup at SS on the extracted layout before its ECO
   stage. The second run, of d68b3fb, met setup after its clock tree
-  (+3.0 ps) and after repair at global route (+9.0 ps); its detailed
-  routing, ECO and final stages and the top's sign-off have still to run.
-  A clock tree that cuts the tall tracks region into four bands was tried
-  on the second placement and gave -2.7 ps, so the committed tree stays.
+  (+3.0 ps) and after repair at global route (+9.0 ps), routed to no
+  violation in 10 iterations, and read -14.7 ps at SS extracted, from
+  `u_track_builder/nearer[2][0]` to `track[55]` with clocks of 435.2 and
+  358.2 ps. The register trees of the tracks region spread far more once
+  routed and extracted than on the tree's estimate (every clock wire on
+  M5); that is the next thing to mend. Its ECO stage then stopped inside
+  `repair_timing` with GRT-0703 (no routed segment at a pin). The final
+  stage and the top's sign-off have still to run. A clock tree that cuts
+  the tall tracks region into four bands was tried on the second placement
+  and gave -2.7 ps after the tree, so the committed tree stays.
 - The release run of 1.2 (`make signoff SIGNOFF_FLAGS=--release` from a
   fresh clone, with every step passing and its wall time) is still to come,
   and with it the top's sign-off, flat timing over both levels, the scan
@@ -133,8 +140,8 @@ input port.
 - The spine is 36.450 um wide, set by the nets that run along it on the
   assumption that M5 and M7 together carry the share of their free tracks
   that M5 carried in 1.1 (78.6%). Its busiest line sat at 76.2% on the
-  first 1.2 global route, with M5 alone at 85.8%; the first top run's
-  detailed routing closed to no violation.
+  first 1.2 global route, with M5 alone at 85.8%; both top runs' detailed
+  routing closed to no violation.
 - The partition's floorplan takes 14% growth over the scan netlist; the
   first routed partition filled 53.8% of its core.
 - The 1.1 ECO stage's router stopped on scan-enable pins without access
