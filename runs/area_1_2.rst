@@ -182,12 +182,10 @@ margin), from ``u_track_builder/nearer[2][0]`` to ``track[55]``::
 The two registers' clocks are 77 ps apart once the tree is extracted,
 where the tracks taps spread over 17 and 20 ps on the estimates after the
 tree, and the first run read the same pattern (432.0 against 375.0 ps).
-So both top runs lose their setup to the register trees of the tracks
-region between the tree's estimate (every clock wire on M5) and its
-routed and extracted wires, not to the tree's structure. Mending that
-(the tree's leaf wires kept on the layers it is estimated on, or the
-spread measured and balanced again after global routing) is the next
-step.
+Both top runs lose their setup to the register trees of the tracks
+region. That loss was first read as lying between the tree's estimate
+and its routed and extracted wires; the reading below, on the routed
+database, puts most of it in the tree as built.
 
 The ECO stage then stopped inside ``repair_timing`` on the routed
 database::
@@ -196,7 +194,37 @@ database::
     Error: eco.tcl, 141 GRT-0703
 
 It had not reached this point in the first run, and the 1.1 top passed
-it. The final stage, the top's sign-off, flat timing, the scan shift of
+it. The first removal of a buffer merges the routes of its two nets,
+and the incremental global route of a routed database holds none at the
+buffer's pins. With ``-skip_buffer_removal`` on that call (``make eco-top``
+on the same routed database, flow of the commit that follows c6770b9), the
+stage ran through::
+
+    before: slow: setup wns -15.8 ps, 40 endpoints under 5 ps
+            fast: hold wns -18.0 ps, 23 endpoints under 5 ps
+    after:  slow: setup wns -19.3 ps, 61 endpoints under 5 ps; hold +24.0 ps
+            fast: hold wns 9.3 ps
+    cells added 309 (31.38 um2); shift-mode hold 12 endpoints before, 0 after
+    nets routed again 4285 of 33756
+    detailed route: 0 violations, 0 antenna violations
+
+Setup is worse after it: the repaired nets are estimated from placement
+until routed, and the clock spread stays. The worst path, read on the
+routed database before the ECO once with the tree's own estimate (every
+clock wire on M5) and once extracted::
+
+    merged[0][6] -> track[55]   launch clock   capture clock   slack
+    estimate                    431.9 ps       368.9 ps        +20.4 ps
+    extracted                   435.2 ps       358.2 ps        -15.8 ps
+
+So 63 ps of the 77 ps between the two clocks is already there on the
+routed tree with the tree's estimate; extraction adds 14 ps of clock and
+22 ps of data. The leaf buffers of the tracks tree read within -10 ps
+(north) and +9 ps (south) of their estimate. The spread is therefore in
+the tree as built, between registers of one region on different
+branches, and is not seen by the tree stage's branch table, which reads
+the region's registers after its own repair; that is where the next run
+must look. The final stage, the top's sign-off, flat timing, the scan shift of
 the top and the hand-off were not run on either 1.2 top. The four-state
 run (``make four-state``) and the partition's scan-shift probe (``make
 scan-shift-probe``) passed on d68b3fb.

@@ -518,7 +518,7 @@ without taps. The commit is the one whose files made the run.
      - area_1_2.rst
    * - 1.2 top, second layout
      - tse
-     - make final-top: placement +1.3 ps, clock tree +3.0 ps, global route +9.0 ps after repair, detailed routing to 0 in 10 iterations, extracted -14.7 ps (clocks 77 ps apart in the tracks region), ECO stage stopped in repair_timing (GRT-0703)
+     - make final-top: placement +1.3 ps, clock tree +3.0 ps, global route +9.0 ps after repair, detailed routing to 0 in 10 iterations, extracted -14.7 ps (clocks 77 ps apart in the tracks region), ECO stage stopped in repair_timing (GRT-0703); with -skip_buffer_removal the ECO ran through to 0 routing violations and left -19.3 ps
      - -14.7 (extracted)
      - --
      - +5.0 (FF, after the tree)

@@ -137,8 +137,12 @@ puts "shift-mode hold: [dict size $shift_before] endpoints under $shift_margin p
 # Repair, slew and capacitance first, then setup, then hold. The nets that
 # repair changes are estimated from placement until they are routed, so
 # slew and capacitance keep 30% of their limits in hand, as before routing.
+# Setup repair removes no buffer: on the routed top, merging a removed
+# buffer's two nets needs their global routes, and the incremental global
+# route of a routed database has none at the buffer's pins, so the first
+# removal stopped the stage (GRT-0703).
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin $repair_margin -skip_last_gasp
+repair_timing -setup -setup_margin $repair_margin -skip_last_gasp -skip_buffer_removal
 repair_top_hold $repair_margin $repair_margin
 
 # New cells take the region that they stand in; only they and resized cells

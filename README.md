@@ -30,9 +30,10 @@ whose partition sources are those of 00a12d7). The top has been laid out
 twice on that partition (`runs/area_1_2.rst`). The second layout, of
 commit d68b3fb, carries the read-cut mend; it met setup after its clock
 tree and after repair at global route and routed to no violation, but
-read -14.7 ps of setup at SS once extracted, and its ECO stage stopped in
-`repair_timing` (GRT-0703). Its final stage and sign-off are still to
-come. The release run of 1.2
+read -14.7 ps of setup at SS once extracted. Its ECO stage, which had
+stopped in `repair_timing` (GRT-0703), now runs through with buffer
+removal left out, but leaves -19.3 ps of setup at SS. Its final stage and
+sign-off are still to come. The release run of 1.2
 is still to come, and `tb/pending` lists what is open.
 
 ## Targets
@@ -101,10 +102,17 @@ within 17 and 20 ps.
   (+3.0 ps) and after repair at global route (+9.0 ps), routed to no
   violation in 10 iterations, and read -14.7 ps at SS extracted, from
   `u_track_builder/nearer[2][0]` to `track[55]` with clocks of 435.2 and
-  358.2 ps. The register trees of the tracks region spread far more once
-  routed and extracted than on the tree's estimate (every clock wire on
-  M5); that is the next thing to mend. Its ECO stage then stopped inside
-  `repair_timing` with GRT-0703 (no routed segment at a pin). The final
+  358.2 ps. The register trees of the tracks region spread between branches;
+  that is the next thing to mend. Read again on the routed database
+  with the tree's own estimate, that path's clocks already stand 431.9 and
+  368.9 ps apart (+20.4 ps), so most of the spread is on the routed tree
+  itself, and extraction adds 14 ps of clock and 22 ps of data. Its ECO
+  stage stopped inside `repair_timing` with GRT-0703 (no routed segment at
+  a pin) on the first buffer removal; with `-skip_buffer_removal` (the flow
+  of the commit that follows c6770b9) the stage ran through, routed its 309 new cells to no
+  violation, and left setup at -19.3 ps at SS (61 endpoints under 5 ps)
+  with hold +9.3 ps at FF, so data-path repair cannot recover the clock
+  spread. The final
   stage and the top's sign-off have still to run. A clock tree that cuts
   the tall tracks region into four bands was tried on the second placement
   and gave -2.7 ps after the tree, so the committed tree stays.
