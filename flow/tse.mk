@@ -94,13 +94,31 @@ $(TSE_BUILD)/5_3_eco.odb: $(TSE_BUILD)/eco.stamp
 	$(call run_top_stage,$(TSE_ENV) ROUTED=$(TSE_BUILD)/5_2_route.odb DATABASE=$@ ROUTE_THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD_RUN) flow/tse/eco.tcl,5_3_eco)
 
-$(TSE_BUILD)/final.stamp: $(TSE_BUILD)/5_3_eco.odb $(STATION_GDS) FORCE
+# Further rounds of the same stage, each on the last one's routed result.
+# A round repairs the nets that it changes on their placement estimates, and
+# some read worse once routed and extracted; the next round repairs them on
+# their extracted parasitics, and changes fewer nets. Each round writes its
+# reports to a folder of its own.
+define eco_round
+$(TSE_BUILD)/eco$(1).stamp: $(2) FORCE
+	$$(call stamp,$$< $$(STATION_LIBS) $$(TSE_SDCS) flow/tse/eco.tcl $$(ROUTING_TCL) $$(TSE_STAGE_COMMON),$$(ROUTE_THREADS))
+
+$(TSE_BUILD)/5_3_eco$(1).odb: $(TSE_BUILD)/eco$(1).stamp
+	@mkdir -p $(TSE_BUILD)/reports/eco$(1)
+	$$(call run_top_stage,$$(TSE_ENV) REPORT_DIR=$(TSE_BUILD)/reports/eco$(1) ROUTED=$(2) DATABASE=$$@ \
+	  ROUTE_THREADS=$$(ROUTE_THREADS) $$(OPENROAD_RUN) flow/tse/eco.tcl,5_3_eco$(1))
+endef
+$(eval $(call eco_round,2,$(TSE_BUILD)/5_3_eco.odb))
+$(eval $(call eco_round,3,$(TSE_BUILD)/5_3_eco2.odb))
+TSE_ECO := $(TSE_BUILD)/5_3_eco3.odb
+
+$(TSE_BUILD)/final.stamp: $(TSE_ECO) $(STATION_GDS) FORCE
 	$(call stamp,$< $(STATION_GDS) $(STATION_LEF) $(STATION_LIBS) $(TSE_SDC) flow/tse/final.tcl $(TSE_STAGE_COMMON),)
 
 # the DEF, netlist, GDS with the partitions' layout, and SPEF come with the
 # final database
 $(TSE_BUILD)/6_final.odb: $(TSE_BUILD)/final.stamp
-	$(call run_top_stage,$(TSE_ENV) ROUTED=$(TSE_BUILD)/5_3_eco.odb STATION_GDS=$(STATION_GDS) DATABASE=$@ \
+	$(call run_top_stage,$(TSE_ENV) ROUTED=$(TSE_ECO) STATION_GDS=$(STATION_GDS) DATABASE=$@ \
 	  $(OPENROAD_RUN) flow/tse/final.tcl,6_final)
 
 $(TSE_BUILD)/6_final.gds $(TSE_BUILD)/6_final.spef $(TSE_BUILD)/6_final.v: $(TSE_BUILD)/6_final.odb ;
@@ -137,7 +155,7 @@ pdn-top: $(TSE_BUILD)/3_pdn.odb
 place-top: $(TSE_BUILD)/4_place.odb
 cts-top: $(TSE_BUILD)/5_1_cts.odb
 route-top: $(TSE_BUILD)/5_2_route.odb
-eco-top: $(TSE_BUILD)/5_3_eco.odb
+eco-top: $(TSE_ECO)
 final-top: $(TSE_BUILD)/6_final.gds
 handoff-top: $(TSE_HANDOFF_FILES)
 

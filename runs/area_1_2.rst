@@ -217,17 +217,52 @@ clock wire on M5) and once extracted::
     estimate                    431.9 ps       368.9 ps        +20.4 ps
     extracted                   435.2 ps       358.2 ps        -15.8 ps
 
-So 63 ps of the 77 ps between the two clocks is already there on the
-routed tree with the tree's estimate; extraction adds 14 ps of clock and
-22 ps of data. The leaf buffers of the tracks tree read within -10 ps
-(north) and +9 ps (south) of their estimate. The spread is therefore in
-the tree as built, between registers of one region on different
-branches, and is not seen by the tree stage's branch table, which reads
-the region's registers after its own repair; that is where the next run
-must look. The final stage, the top's sign-off, flat timing, the scan shift of
+That reading was taken as 63 ps of spread on the tree itself, and it is
+not: both clocks in a setup report carry the 5% derate of the
+constraints, late on the launch and early on the capture. Read on the same
+database and estimate midway between early and late, the two clock pins
+arrive at 403.6 ps (``merged[0][6]``) and 396.5 ps (``track[55]``), 7 ps
+apart, and the region's 3,961 registers spread over 393 to 415 ps, as the
+tree stage's branch table gave. The derate then moves each clock by about
+28 ps, and reconvergence pessimism gives back 19.1 ps for the trunk that
+the two share up to ``clktree_centre``; the two taps of the tracks region
+share nothing below it, so a path between them pays the derate on about
+270 ps of tree on each side. The tree as built is balanced; what a tree
+could still win lies in more shared tree for the tracks region's paths or
+less insertion below the centre, and neither was tried. Extraction adds
+14 ps of clock and 22 ps of data on this path.
+
+The final stage, the top's sign-off, flat timing, the scan shift of
 the top and the hand-off were not run on either 1.2 top. The four-state
 run (``make four-state``) and the partition's scan-shift probe (``make
 scan-shift-probe``) passed on d68b3fb.
+
+ECO rounds on the second top
+----------------------------
+
+The ECO stage repairs the nets that it changes on their placement
+estimates and reads the rest extracted. On the second top its first round
+(flow of 069a63e) repaired the endpoints under its margin, and once the
+changed nets were routed and extracted setup read -19.3 ps: of the path
+``track[41]`` to ``group_mb2_moved[1][2]``, +5.3 ps before the round, the
+driver ``_29900_`` (AOI21x1) kept its far load 43 um away behind a new
+buffer for its near ones, and the routed net came back at 17.4 fF against
+13.7 fF, slew 217 ps (-19.3 ps). The flow now runs the same stage twice
+more, each round on the last one's routed and extracted result
+(``flow/tse.mk``, ``5_3_eco2.odb`` and ``5_3_eco3.odb``, reports in
+``reports/eco2`` and ``reports/eco3``); the final stage reads the third.
+The second round, ``make build/tse/5_3_eco2.odb`` at the Makefile's 4 and
+14 threads, twice with the same figures::
+
+    before: slow: setup wns -19.3 ps, tns -321.7 ps, 61 endpoints under 5 ps
+    after:  slow: setup wns -9.6 ps, tns -10.8 ps, 11 endpoints under 5 ps; hold +24.4 ps
+            fast: hold wns +10.0 ps
+    cells added 25 (3.44 um2); shift-mode hold 0 endpoints before and after
+    nets routed again 974 of 33781; detailed route: 0 violations, 0 antenna violations
+
+Ten of the eleven endpoints left under 5 ps were under it before the round
+as well, all in the track builder (``track[55]``, ``track[199]`` and their
+neighbours).
 
 Not run on either level: flat timing over both levels (``make checks``),
 ``make scan-shift-final`` and ``make handoff``. The partition's scan shift

@@ -527,3 +527,14 @@ without taps. The commit is the one whose files made the run.
      - 4,303.1 (spine, placed)
      - d68b3fb
      - area_1_2.rst
+   * - 1.2 top, second ECO round
+     - tse
+     - make build/tse/5_3_eco2.odb on the first round's routed result: 25 cells added, 974 nets routed again to 0 violations, setup from -19.3 to -9.6 ps at SS (11 endpoints under 5 ps), shift-mode hold 0 misses
+     - -9.6 (extracted)
+     - -10.8
+     - +10.0 (FF)
+     - 0
+     - 0
+     - --
+     - d68b3fb (flow of this commit)
+     - area_1_2.rst

@@ -30,9 +30,9 @@ whose partition sources are those of 00a12d7). The top has been laid out
 twice on that partition (`runs/area_1_2.rst`). The second layout, of
 commit d68b3fb, carries the read-cut mend; it met setup after its clock
 tree and after repair at global route and routed to no violation, but
-read -14.7 ps of setup at SS once extracted. Its ECO stage, which had
-stopped in `repair_timing` (GRT-0703), now runs through with buffer
-removal left out, but leaves -19.3 ps of setup at SS. Its final stage and
+read -14.7 ps of setup at SS once extracted. Its ECO stage now runs in
+three rounds, each on the last one's routed result; after the second round
+setup reads -9.6 ps at SS (11 endpoints under 5 ps). Its final stage and
 sign-off are still to come. The release run of 1.2
 is still to come, and `tb/pending` lists what is open.
 
@@ -82,13 +82,14 @@ minimum RC, both with 5% derates and the specification's uncertainty.
 | Top setup after repair at global route (SS) | +29.1 ps | +9.0 ps | the same |
 | Top detailed routing | 11 iterations to 0 | 10 iterations to 0, 72 min, 20.9 GB peak | the same |
 | Top setup, extracted, before the ECO stage (SS) | met | -14.7 ps (first run -15.2 ps) | the same |
+| Top setup after the ECO stage's rounds (SS) | met | -19.3 ps after the first, -9.6 ps after the second | the same |
 
 Figures that got worse are explained in `runs/area_1_2.rst`: the spine
 holds about 700 more placed cells, 392 of them spare cells, and setup after
 the clock tree is lower than in 1.1. In both top runs the extracted layout
-loses setup on track-builder paths whose clocks arrive 57 to 77 ps apart,
-where the tree's estimate after it was built put the region's two taps
-within 17 and 20 ps.
+loses setup on track-builder paths whose late launch and early capture
+clocks stand 57 to 77 ps apart: a few ps of skew between the two taps of
+the tracks region, and the 5% derate on the tree that they do not share.
 
 ## Open items
 
@@ -102,17 +103,19 @@ within 17 and 20 ps.
   (+3.0 ps) and after repair at global route (+9.0 ps), routed to no
   violation in 10 iterations, and read -14.7 ps at SS extracted, from
   `u_track_builder/nearer[2][0]` to `track[55]` with clocks of 435.2 and
-  358.2 ps. The register trees of the tracks region spread between branches;
-  that is the next thing to mend. Read again on the routed database
-  with the tree's own estimate, that path's clocks already stand 431.9 and
-  368.9 ps apart (+20.4 ps), so most of the spread is on the routed tree
-  itself, and extraction adds 14 ps of clock and 22 ps of data. Its ECO
-  stage stopped inside `repair_timing` with GRT-0703 (no routed segment at
-  a pin) on the first buffer removal; with `-skip_buffer_removal` (the flow
-  of the commit that follows c6770b9) the stage ran through, routed its 309 new cells to no
-  violation, and left setup at -19.3 ps at SS (61 endpoints under 5 ps)
-  with hold +9.3 ps at FF, so data-path repair cannot recover the clock
-  spread. The final
+  358.2 ps. Those are the late and the early clock under the 5% derate:
+  read on the tree's estimate midway between the two, the worst path's
+  clock pins arrive 7 ps apart, and the registers
+  of the two tracks taps share no tree below `clktree_centre`, so such a
+  path pays the derate on about 270 ps of tree each side, less 19.1 ps of
+  reconvergence credit. Extraction adds 14 ps of clock and 22 ps of data.
+  Its ECO stage stopped inside `repair_timing` with GRT-0703 (no routed
+  segment at a pin) on the first buffer removal; with `-skip_buffer_removal`
+  the stage runs through. Its first round left -19.3 ps, since nets that
+  it changed read worse once routed; the second, on the first one's
+  extracted result, left -9.6 ps (11 endpoints under 5 ps, the worst in the track
+  builder) with hold +10.0 ps at FF and no routing violation. The third
+  round, the final
   stage and the top's sign-off have still to run. A clock tree that cuts
   the tall tracks region into four bands was tried on the second placement
   and gave -2.7 ps after the tree, so the committed tree stays.
