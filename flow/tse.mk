@@ -94,11 +94,13 @@ $(TSE_BUILD)/5_3_eco.odb: $(TSE_BUILD)/eco.stamp
 	$(call run_top_stage,$(TSE_ENV) ROUTED=$(TSE_BUILD)/5_2_route.odb DATABASE=$@ ROUTE_THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD_RUN) flow/tse/eco.tcl,5_3_eco)
 
-# Further rounds of the same stage, each on the last one's routed result.
-# A round repairs the nets that it changes on their placement estimates, and
-# some read worse once routed and extracted; the next round repairs them on
-# their extracted parasitics, and changes fewer nets. Each round writes its
-# reports to a folder of its own.
+# A second round of the same stage, on the first one's routed result. A
+# round repairs the nets that it changes on their placement estimates, and
+# some read worse once routed and extracted; the second round repairs them
+# on their extracted parasitics. It writes its reports to a folder of its
+# own. On the second 1.2 top it took setup at SS from -19.3 to -9.6 ps; a
+# third round on its result changed 7 cells and left -16.9 ps, so the final
+# stage reads the second (runs/area_1_2.rst).
 define eco_round
 $(TSE_BUILD)/eco$(1).stamp: $(2) FORCE
 	$$(call stamp,$$< $$(STATION_LIBS) $$(TSE_SDCS) flow/tse/eco.tcl $$(ROUTING_TCL) $$(TSE_STAGE_COMMON),$$(ROUTE_THREADS))
@@ -109,8 +111,7 @@ $(TSE_BUILD)/5_3_eco$(1).odb: $(TSE_BUILD)/eco$(1).stamp
 	  ROUTE_THREADS=$$(ROUTE_THREADS) $$(OPENROAD_RUN) flow/tse/eco.tcl,5_3_eco$(1))
 endef
 $(eval $(call eco_round,2,$(TSE_BUILD)/5_3_eco.odb))
-$(eval $(call eco_round,3,$(TSE_BUILD)/5_3_eco2.odb))
-TSE_ECO := $(TSE_BUILD)/5_3_eco3.odb
+TSE_ECO := $(TSE_BUILD)/5_3_eco2.odb
 
 $(TSE_BUILD)/final.stamp: $(TSE_ECO) $(STATION_GDS) FORCE
 	$(call stamp,$< $(STATION_GDS) $(STATION_LEF) $(STATION_LIBS) $(TSE_SDC) flow/tse/final.tcl $(TSE_STAGE_COMMON),)

@@ -245,12 +245,12 @@ estimates and reads the rest extracted. On the second top its first round
 (flow of 069a63e) repaired the endpoints under its margin, and once the
 changed nets were routed and extracted setup read -19.3 ps: of the path
 ``track[41]`` to ``group_mb2_moved[1][2]``, +5.3 ps before the round, the
-driver ``_29900_`` (AOI21x1) kept its far load 43 um away behind a new
-buffer for its near ones, and the routed net came back at 17.4 fF against
-13.7 fF, slew 217 ps (-19.3 ps). The flow now runs the same stage twice
-more, each round on the last one's routed and extracted result
-(``flow/tse.mk``, ``5_3_eco2.odb`` and ``5_3_eco3.odb``, reports in
-``reports/eco2`` and ``reports/eco3``); the final stage reads the third.
+driver ``_29900_`` (AOI21x1) put its three near loads behind a new
+buffer and kept its far one, 43 um away, on a net that routed back at
+17.4 fF against 13.7 fF, slew 217 ps (-19.3 ps). The flow now runs the
+same stage once more on the first round's routed and extracted result
+(``flow/tse.mk``, ``5_3_eco2.odb``, reports in ``reports/eco2``), and the
+final stage reads it.
 The second round, ``make build/tse/5_3_eco2.odb`` at the Makefile's 4 and
 14 threads, twice with the same figures::
 
@@ -263,6 +263,21 @@ The second round, ``make build/tse/5_3_eco2.odb`` at the Makefile's 4 and
 Ten of the eleven endpoints left under 5 ps were under it before the round
 as well, all in the track builder (``track[55]``, ``track[199]`` and their
 neighbours).
+
+A third round on the second one's result (the same rule, with
+``5_3_eco2.odb`` as its input, ``make build/tse/5_3_eco3.odb`` in the flow
+of e8dfb5d) did not converge::
+
+    before: slow: setup wns -9.6 ps, tns -10.8 ps, 11 endpoints under 5 ps
+    after:  slow: setup wns -16.9 ps, tns -20.7 ps, 4 endpoints under 5 ps
+            fast: hold wns +9.9 ps
+    cells added 7 (0.57 um2); nets routed again 373; detailed route: 0 violations
+
+Fewer endpoints are under 5 ps, but ``track[199]``, ``track[198]`` and
+``track[103]`` came back worse once their new wires were extracted, as in
+the first round. The flow keeps two rounds, and the final stage reads the
+second. Repair on estimates of the nets that it changes does not close the
+last 10 ps on this layout.
 
 Not run on either level: flat timing over both levels (``make checks``),
 ``make scan-shift-final`` and ``make handoff``. The partition's scan shift

@@ -536,5 +536,16 @@ without taps. The commit is the one whose files made the run.
      - 0
      - 0
      - --
-     - d68b3fb (flow of this commit)
+     - d68b3fb (flow of e8dfb5d)
+     - area_1_2.rst
+   * - 1.2 top, third ECO round
+     - tse
+     - make build/tse/5_3_eco3.odb on the second round's result: 7 cells added, 373 nets routed again to 0 violations, setup from -9.6 to -16.9 ps at SS (4 endpoints under 5 ps); not kept
+     - -16.9 (extracted)
+     - -20.7
+     - +9.9 (FF)
+     - 0
+     - 0
+     - --
+     - d68b3fb (flow of e8dfb5d)
      - area_1_2.rst

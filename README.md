@@ -31,8 +31,8 @@ twice on that partition (`runs/area_1_2.rst`). The second layout, of
 commit d68b3fb, carries the read-cut mend; it met setup after its clock
 tree and after repair at global route and routed to no violation, but
 read -14.7 ps of setup at SS once extracted. Its ECO stage now runs in
-three rounds, each on the last one's routed result; after the second round
-setup reads -9.6 ps at SS (11 endpoints under 5 ps). Its final stage and
+two rounds, the second on the first one's routed result, and leaves -9.6 ps
+of setup at SS (11 endpoints under 5 ps); a third round left -16.9 ps. Its final stage and
 sign-off are still to come. The release run of 1.2
 is still to come, and `tb/pending` lists what is open.
 
@@ -82,7 +82,7 @@ minimum RC, both with 5% derates and the specification's uncertainty.
 | Top setup after repair at global route (SS) | +29.1 ps | +9.0 ps | the same |
 | Top detailed routing | 11 iterations to 0 | 10 iterations to 0, 72 min, 20.9 GB peak | the same |
 | Top setup, extracted, before the ECO stage (SS) | met | -14.7 ps (first run -15.2 ps) | the same |
-| Top setup after the ECO stage's rounds (SS) | met | -19.3 ps after the first, -9.6 ps after the second | the same |
+| Top setup after the ECO stage's rounds (SS) | met | -19.3 ps after the first, -9.6 ps after the second (a third: -16.9 ps) | the same |
 
 Figures that got worse are explained in `runs/area_1_2.rst`: the spine
 holds about 700 more placed cells, 392 of them spare cells, and setup after
@@ -114,9 +114,9 @@ the tracks region, and the 5% derate on the tree that they do not share.
   the stage runs through. Its first round left -19.3 ps, since nets that
   it changed read worse once routed; the second, on the first one's
   extracted result, left -9.6 ps (11 endpoints under 5 ps, the worst in the track
-  builder) with hold +10.0 ps at FF and no routing violation. The third
-  round, the final
-  stage and the top's sign-off have still to run. A clock tree that cuts
+  builder) with hold +10.0 ps at FF and no routing violation. A third
+  round left -16.9 ps (4 endpoints under 5 ps), so the final stage reads
+  the second. The top's sign-off has still to pass. A clock tree that cuts
   the tall tracks region into four bands was tried on the second placement
   and gave -2.7 ps after the tree, so the committed tree stays.
 - The release run of 1.2 (`make signoff SIGNOFF_FLAGS=--release` from a
