@@ -279,6 +279,40 @@ the first round. The flow keeps two rounds, and the final stage reads the
 second. Repair on estimates of the nets that it changes does not close the
 last 10 ps on this layout.
 
+Final stage and sign-off of the second top
+------------------------------------------
+
+On the second round's result (flow of 0990744), ``make final-top``,
+``make signoff-top``, ``make checks``, ``make scan-shift-final`` and
+``make handoff``. This is the layout that carries the read-cut mend. The
+final stage's own timing: setup -9.6 ps at SS (2 endpoints failing), hold
++10.0 ps at FF. Sign-off::
+
+    SIGNOFF FAIL tse (not signed off): 28 passed; failed: slack, record;
+      not applicable: frozen, antenna, rebuilt, faults
+    fail setup/func/SS: -9.6 ps, merged[0][11] to track[199]; 2 of 11386 endpoints
+    fail hold/shift/TT: -9.9 ps, op_write_data[25] to cfg_wdata[25]; 15 endpoints
+    fail hold/shift/FF: -29.2 ps, the same path; 67 endpoints, -1.102 ns in all
+    record: 11 of 18 within tolerance of the 1.1 figures (runs/signoff.csv)
+    figures: power 115.22 mW, wire 546,750 um, cell area 4,608.2 um2
+
+Every other check passed, DRC, LVS (traced), crossings, equivalence, the
+bench on the netlist and the mutants among them. The record check compares
+with the recorded 1.1 figures, and this run was not recorded. The project's
+own checks (``make checks``) fail on flat timing with the same two misses:
+setup -15.4 ps at the slow corner (65 endpoints, flat over both levels) and
+shift-mode hold -29.2 ps at the fast corner (67 endpoints); clock insertion
+440.6 ps and skew 58.8 ps (clk) and 415.4 and 19.4 ps (pclk) at SS pass.
+``make scan-shift-final`` passed: every one of the 10 chains shifted with
+0 wrong bits. ``make handoff`` wrote the views.
+
+The shift-mode hold misses are new: the ECO stage's own shift-mode check
+read no endpoint under 5 ps before or after either round, where sign-off
+reads 67 at FF, all on crossings from ``u_apb_slave/op_write_data`` into
+``u_cfg_sequencer/cfg_wdata``. Why the two readings differ was not found in
+this run; it is the next thing to read, since the stage's check is what
+repairs them.
+
 Not run on either level: flat timing over both levels (``make checks``),
 ``make scan-shift-final`` and ``make handoff``. The partition's scan shift
 was run on its placed database (2 chains of 2,886 flops) only through

@@ -549,3 +549,14 @@ without taps. The commit is the one whose files made the run.
      - --
      - d68b3fb (flow of e8dfb5d)
      - area_1_2.rst
+   * - 1.2 top, second layout, final and sign-off
+     - tse
+     - make final-top, signoff-top, checks, scan-shift-final, handoff on the second ECO round: SIGNOFF FAIL 28 passed (slack, record); setup -9.6 ps SS (2 endpoints), shift hold -29.2 ps FF (67 endpoints); flat -15.4 ps; scan shift 10 chains pass
+     - -9.6
+     - -10.8
+     - -29.2 (FF, shift)
+     - 0
+     - 0
+     - 4,608.2 (cells, sign-off)
+     - d68b3fb (flow of 0990744)
+     - area_1_2.rst

@@ -32,8 +32,13 @@ commit d68b3fb, carries the read-cut mend; it met setup after its clock
 tree and after repair at global route and routed to no violation, but
 read -14.7 ps of setup at SS once extracted. Its ECO stage now runs in
 two rounds, the second on the first one's routed result, and leaves -9.6 ps
-of setup at SS (11 endpoints under 5 ps); a third round left -16.9 ps. Its final stage and
-sign-off are still to come. The release run of 1.2
+of setup at SS (11 endpoints under 5 ps); a third round left -16.9 ps.
+On that layout (flow of 0990744, picture `runs/top_1_2_final.png`) the
+top's sign-off gives `SIGNOFF FAIL tse: 28 passed; failed: slack,
+record`: setup -9.6 ps at SS (2 endpoints) and shift-mode hold -29.2 ps at
+FF (67 endpoints, `op_write_data` to `cfg_wdata`), which the ECO stage's
+own shift-mode check did not see. The scan shift of the top passed. The
+release run of 1.2
 is still to come, and `tb/pending` lists what is open.
 
 ## Targets
@@ -116,7 +121,12 @@ the tracks region, and the 5% derate on the tree that they do not share.
   extracted result, left -9.6 ps (11 endpoints under 5 ps, the worst in the track
   builder) with hold +10.0 ps at FF and no routing violation. A third
   round left -16.9 ps (4 endpoints under 5 ps), so the final stage reads
-  the second. The top's sign-off has still to pass. A clock tree that cuts
+  the second. Its sign-off fails on setup (-9.6 ps at SS, 2 endpoints)
+  and on shift-mode hold (-29.2 ps at FF, 67 endpoints from
+  `u_apb_slave/op_write_data` to `u_cfg_sequencer/cfg_wdata`), and on the
+  record check against 1.1's figures; the project's flat timing
+  (`make checks`) reads -15.4 ps and -29.2 ps. Why the ECO stage's own
+  shift-mode check reads no miss there is not yet known. A clock tree that cuts
   the tall tracks region into four bands was tried on the second placement
   and gave -2.7 ps after the tree, so the committed tree stays.
 - The release run of 1.2 (`make signoff SIGNOFF_FLAGS=--release` from a
