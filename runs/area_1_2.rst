@@ -311,7 +311,12 @@ read no endpoint under 5 ps before or after either round, where sign-off
 reads 67 at FF, all on crossings from ``u_apb_slave/op_write_data`` into
 ``u_cfg_sequencer/cfg_wdata``. Why the two readings differ was not found in
 this run; it is the next thing to read, since the stage's check is what
-repairs them.
+repairs them. Sign-off's worst path at FF (``build/signoff/tse/timing``,
+shift mode) launches at 214.0 ps of ``pclk`` through the command gate's
+branch and captures at 283.3 ps of ``clk`` behind the copy gate, so the
+two branches stand 69 ps apart at FF against 55 ps of data; at the clock
+tree stage the same two branches read 232 to 243 ps and 248 to 256 ps at
+FF (``pclk`` is delayed by a chain of eleven BUFx4, balanced at SS).
 
 Not run on either level: flat timing over both levels (``make checks``),
 ``make scan-shift-final`` and ``make handoff``. The partition's scan shift
