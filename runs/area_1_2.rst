@@ -317,6 +317,13 @@ branch and captures at 283.3 ps of ``clk`` behind the copy gate, so the
 two branches stand 69 ps apart at FF against 55 ps of data; at the clock
 tree stage the same two branches read 232 to 243 ps and 248 to 256 ps at
 FF (``pclk`` is delayed by a chain of eleven BUFx4, balanced at SS).
+Read in an OpenROAD session on ``6_final.odb`` and ``6_final.spef`` with
+the FF views and the shift-mode constraints, as the stage's check reads
+them, ``report_checks -path_delay min -to`` that register's D pin finds no
+path, and ``-through`` it finds only the one from
+``u_core_reset/rst_n``: that session does not time the crossing from
+``op_write_data`` at all, so the stage cannot repair it. Which of the two
+readings is right for the shift mode, and why they differ, is open.
 
 Not run on either level: flat timing over both levels (``make checks``),
 ``make scan-shift-final`` and ``make handoff``. The partition's scan shift
