@@ -88,7 +88,7 @@ $(TSE_BUILD)/5_2_route.odb: $(TSE_BUILD)/route.stamp
 # repair on the extracted layout, shift-mode hold included, and only the
 # changed nets routed again
 $(TSE_BUILD)/eco.stamp: $(TSE_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< $(STATION_LIBS) $(TSE_SDCS) flow/tse/eco.tcl $(ROUTING_TCL) $(TSE_STAGE_COMMON),$(ROUTE_THREADS))
+	$(call stamp,$< $(STATION_LIBS) $(TSE_SDCS) flow/tse/eco.tcl scripts/clock_gate_liberty.tcl $(ROUTING_TCL) $(TSE_STAGE_COMMON),$(ROUTE_THREADS))
 
 $(TSE_BUILD)/5_3_eco.odb: $(TSE_BUILD)/eco.stamp
 	$(call run_top_stage,$(TSE_ENV) ROUTED=$(TSE_BUILD)/5_2_route.odb DATABASE=$@ ROUTE_THREADS=$(ROUTE_THREADS) \
@@ -103,7 +103,7 @@ $(TSE_BUILD)/5_3_eco.odb: $(TSE_BUILD)/eco.stamp
 # stage reads the second (runs/area_1_2.rst).
 define eco_round
 $(TSE_BUILD)/eco$(1).stamp: $(2) FORCE
-	$$(call stamp,$$< $$(STATION_LIBS) $$(TSE_SDCS) flow/tse/eco.tcl $$(ROUTING_TCL) $$(TSE_STAGE_COMMON),$$(ROUTE_THREADS))
+	$$(call stamp,$$< $$(STATION_LIBS) $$(TSE_SDCS) flow/tse/eco.tcl scripts/clock_gate_liberty.tcl $$(ROUTING_TCL) $$(TSE_STAGE_COMMON),$$(ROUTE_THREADS))
 
 $(TSE_BUILD)/5_3_eco$(1).odb: $(TSE_BUILD)/eco$(1).stamp
 	@mkdir -p $(TSE_BUILD)/reports/eco$(1)

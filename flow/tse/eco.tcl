@@ -15,8 +15,14 @@ set marker_nets [marker_nets $block $reports/eco_input_drc.rpt]
 # presetn straight to the reset synchronizers' set and reset pins, and
 # crossings and scan inputs between the two clocks get hold checks. Each
 # corner is timed in a session of its own with the shift mode's
-# constraints, at SS, TT and FF as at sign-off. The result lists each
-# endpoint under the margin with its worst slack in ps.
+# constraints, at SS, TT and FF as at sign-off. The clock gates are read
+# from copies whose CLK to GCLK arcs carry no condition, since the kit's
+# condition leaves a gate held open by scan_en passing no rising edge, and
+# every register behind a gate untimed in this mode: without them, the
+# second 1.2 top's ECO saw none of the 67 shift-mode hold misses that
+# sign-off found from the APB command registers to the configuration copy
+# registers (runs/area_1_2.rst). The result lists each endpoint under the
+# margin with its worst slack in ps.
 proc shift_hold_misses {database spef margin port_margin} {
   global threads
   set misses {}
@@ -25,9 +31,11 @@ proc shift_hold_misses {database spef margin port_margin} {
     set script [join [list \
       "source flow/common/read_design.tcl" \
       "source flow/tse/load.tcl" \
+      "source scripts/clock_gate_liberty.tcl" \
+      [list set ::env(LIBERTY_COPIES) [file dirname $database]/liberty] \
       [list read_db $database] \
       "suppress_message STA 1212" \
-      "foreach lib \[concat \[cell_liberty $corner\] \[macro_liberty\]\] { read_liberty \$lib }" \
+      "foreach lib \[concat \[cell_liberty $corner\] \[macro_liberty\]\] { read_liberty \[clock_gate_liberty \$lib\] }" \
       [list read_liberty $view] \
       [list read_spef $spef] \
       "set ::clock_tree_built 1" \
@@ -134,6 +142,87 @@ dict for {pin miss} $shift_before {
 }
 puts "shift-mode hold: [dict size $shift_before] endpoints under $shift_margin ps, or $shift_port_margin ps from an input; $shift_buffers delay buffers"
 
+# Useful skew. Repair of a data path changes nets that are then estimated
+# from placement, and on the track builder's paths between the two taps of
+# the tracks region those nets read worse once routed: on the second 1.2
+# top, two rounds of this stage left -9.6 ps at SS on paths that each round
+# had repaired on estimates. A delay buffer in front of a capturing
+# register's clock pin gives its setup paths the buffer's delay whatever
+# their wires turn out to be. An endpoint under the setup margin on the
+# extracted timing takes as many buffers as bring it to the repair margin,
+# at most three and as many as the paths that its register launches allow
+# with the repair margin kept at SS, and its functional data pin keeps the
+# repair margin for hold at SS and FF; timing repair then takes the rest.
+# Hold on the scan input is left to hold repair, since a buffer there
+# costs no functional path. Each buffer is counted at 14 ps of gain, and
+# at 19 ps (SS) and 11 ps (FF) of loss, so that the budget holds under the
+# derate. Registers are taken one at a time, each against the timing that
+# the last one left.
+set skew_buffer BUFx2_ASAP7_75t_$primary_tag
+set skew_gain 14.0
+set skew_loss {slow 19.0 fast 11.0}
+set skew_buffers 0
+set skewed {}
+
+# worst slack in ps of a list of paths, or none
+proc worst_ps {paths} {
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [expr {1e12 * [[lindex $paths 0] slack]}]
+}
+
+# Paths found before a change are not used after it, so the endpoints are
+# kept by name.
+set skew_ends {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_margin] {
+  if {![[$path pin] is_top_level_port]} {
+    lappend skew_ends [get_full_name [$path pin]]
+  }
+}
+foreach end $skew_ends {
+  set cell [[sta::find_pin $end] instance]
+  set name [get_full_name $cell]
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {![llength $clock_pin] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [dict exists $skewed $name]} {
+    continue
+  }
+  set slack [worst_ps [find_timing_paths -path_delay max -corner slow -to [get_pins $end]]]
+  if {$slack >= $setup_margin} {
+    continue
+  }
+  set launched [worst_ps [find_timing_paths -path_delay max -corner slow -from $clock_pin]]
+  set data_pins [get_pins -quiet $name/D]
+  if {![llength $data_pins]} {
+    continue
+  }
+  set captured {}
+  foreach corner {slow fast} {
+    dict set captured $corner [worst_ps [find_timing_paths -path_delay min -corner $corner -to $data_pins]]
+  }
+  set count [expr {min(3, int(ceil(($repair_margin - $slack) / $skew_gain)))}]
+  while {$count > 0} {
+    set spare [list [expr {$launched - $count * [dict get $skew_loss slow]}]]
+    foreach corner {slow fast} {
+      lappend spare [expr {[dict get $captured $corner] - $count * [dict get $skew_loss $corner]}]
+    }
+    if {[tcl::mathfunc::min {*}$spare] >= $repair_margin} {
+      break
+    }
+    incr count -1
+  }
+  if {$count == 0} {
+    continue
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pin \
+      -buffer_name eco_skew_$skew_buffers -net_name eco_skew_net_$skew_buffers
+    incr skew_buffers
+  }
+  dict set skewed $name [list $slack $count]
+}
+puts "useful skew: [dict size $skewed] registers, $skew_buffers clock delay buffers"
+
 # Repair, slew and capacitance first, then setup, then hold. The nets that
 # repair changes are estimated from placement until they are routed, so
 # slew and capacitance keep 30% of their limits in hand, as before routing.
@@ -213,6 +302,10 @@ dict for {pin miss} $shift_before {
 }
 dict for {pin miss} $shift_after {
   puts $channel [format "  %s %.1f ps after" $pin [lindex $miss 0]]
+}
+puts $channel "useful skew: [dict size $skewed] registers, $skew_buffers clock delay buffers"
+dict for {name skew} $skewed {
+  puts $channel [format "  %s %.1f ps at SS before, %d buffers" $name {*}$skew]
 }
 puts $channel [format "nets routed again %d of %d: %d at the input's markers, the rest of changed cells and their %d neighbours; cells freed after the router stopped %d" \
   [llength $rerouted] $signal_nets [dict size $marker_nets] [dict size $neighbours] [llength $freed]]
