@@ -111,7 +111,18 @@ $(TSE_BUILD)/5_3_eco$(1).odb: $(TSE_BUILD)/eco$(1).stamp
 	  ROUTE_THREADS=$$(ROUTE_THREADS) $$(OPENROAD_RUN) flow/tse/eco.tcl,5_3_eco$(1))
 endef
 $(eval $(call eco_round,2,$(TSE_BUILD)/5_3_eco.odb))
-TSE_ECO := $(TSE_BUILD)/5_3_eco2.odb
+
+# The last round gives useful skew only, with chains of clock delay, on the
+# second round's routed result (flow/tse/eco_skew.tcl); the final stage
+# reads it.
+$(TSE_BUILD)/skew.stamp: $(TSE_BUILD)/5_3_eco2.odb FORCE
+	$(call stamp,$< $(STATION_LIBS) $(TSE_SDCS) flow/tse/eco_skew.tcl $(ROUTING_TCL) $(TSE_STAGE_COMMON),$(ROUTE_THREADS))
+
+$(TSE_BUILD)/5_4_skew.odb: $(TSE_BUILD)/skew.stamp
+	@mkdir -p $(TSE_BUILD)/reports/skew
+	$(call run_top_stage,$(TSE_ENV) REPORT_DIR=$(TSE_BUILD)/reports/skew ROUTED=$(TSE_BUILD)/5_3_eco2.odb DATABASE=$@ \
+	  ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD_RUN) flow/tse/eco_skew.tcl,5_4_skew)
+TSE_ECO := $(TSE_BUILD)/5_4_skew.odb
 
 $(TSE_BUILD)/final.stamp: $(TSE_ECO) $(STATION_GDS) FORCE
 	$(call stamp,$< $(STATION_GDS) $(STATION_LEF) $(STATION_LIBS) $(TSE_SDC) flow/tse/final.tcl $(TSE_STAGE_COMMON),)
