@@ -309,23 +309,128 @@ shift-mode hold -29.2 ps at the fast corner (67 endpoints); clock insertion
 The shift-mode hold misses are new: the ECO stage's own shift-mode check
 read no endpoint under 5 ps before or after either round, where sign-off
 reads 67 at FF, all on crossings from ``u_apb_slave/op_write_data`` into
-``u_cfg_sequencer/cfg_wdata``. Why the two readings differ was not found in
-this run; it is the next thing to read, since the stage's check is what
-repairs them. Sign-off's worst path at FF (``build/signoff/tse/timing``,
-shift mode) launches at 214.0 ps of ``pclk`` through the command gate's
-branch and captures at 283.3 ps of ``clk`` behind the copy gate, so the
-two branches stand 69 ps apart at FF against 55 ps of data; at the clock
-tree stage the same two branches read 232 to 243 ps and 248 to 256 ps at
-FF (``pclk`` is delayed by a chain of eleven BUFx4, balanced at SS).
-Read in an OpenROAD session on ``6_final.odb`` and ``6_final.spef`` with
-the FF views and the shift-mode constraints, as the stage's check reads
-them, ``report_checks -path_delay min -to`` that register's D pin finds no
-path, and ``-through`` it finds only the one from
-``u_core_reset/rst_n``: that session does not time the crossing from
-``op_write_data`` at all, so the stage cannot repair it. Which of the two
-readings is right for the shift mode, and why they differ, is open.
+``u_cfg_sequencer/cfg_wdata``. Sign-off's worst path at FF launches at
+214.0 ps of ``pclk`` through the command gate's branch and captures at
+283.3 ps of ``clk`` behind the copy gate, so the two branches stand 69 ps
+apart at FF against 55 ps of data. The stage's check read the kit's clock
+gate, whose CLK to GCLK arc carries a condition that passes no rising edge
+once ``scan_en`` holds the gate open, so in the shift mode every register
+behind a gate was untimed there: an OpenROAD session on ``6_final.odb``
+and ``6_final.spef`` with the FF views and the shift-mode constraints
+found no path from ``op_write_data[25]`` to ``cfg_wdata[25]``, and the
+same session with the gate read through ``scripts/clock_gate_liberty.tcl``
+(as the project's flat checks read it) found it at -29.20 ps, sign-off's
+figure.
 
-Not run on either level: flat timing over both levels (``make checks``),
-``make scan-shift-final`` and ``make handoff``. The partition's scan shift
-was run on its placed database (2 chains of 2,886 flops) only through
-``make check-floorplan``'s chain trace, not in simulation.
+The partition's scan shift was run on its placed database (2 chains of
+2,886 flops) only through ``make check-floorplan``'s chain trace, not in
+simulation.
+
+The ECO rounds with the gated registers timed, and useful skew
+---------------------------------------------------------------
+
+Two changes to the top's ECO, on the same routed top (``5_2_route.odb`` of
+d68b3fb):
+
+- The ECO stage's shift-mode check reads the clock gates through
+  ``scripts/clock_gate_liberty.tcl`` (52e1ad0).
+- Useful skew: an endpoint under the setup margin on the extracted timing
+  takes BUFx2 in front of its register's clock pin, as many as its own
+  launched paths (setup margin kept at SS) and its data pin's hold (repair
+  margin kept at SS and FF) allow, before timing repair (52e1ad0). A last
+  round, ``flow/tse/eco_skew.tcl`` (``5_4_skew.odb``, reports in
+  ``reports/skew``, 3dd8a65), repairs no data path: where an endpoint's
+  register has too little room on the paths that it launches, the register
+  at the end of the worst of them takes a buffer first, and so on for up
+  to four of them. One BUFx2 read 18.9 ps at SS on an early clock.
+
+``make build/tse/5_4_skew.odb`` ran the two rounds of the ECO stage and
+the skew round (14 routing threads)::
+
+    round 1, on 5_2_route.odb:  before setup -15.8 ps (40 endpoints under 5 ps), hold FF -18.0 ps
+                                after  setup  -9.9 ps (12 under 5 ps), hold FF +9.0 ps
+        shift-mode hold under the margin: 140 endpoints before, 5 after; 296 delay buffers
+        useful skew: 35 registers, 40 buffers; 568 cells added (50.10 um2)
+        nets routed again 5,146; detailed route: 0 violations (56 min)
+    round 2, on 5_3_eco.odb:    after  setup  -7.0 ps (5 under 5 ps), hold FF +10.0 ps
+        shift-mode hold: 5 endpoints before, 0 after; 5 delay buffers
+        useful skew: 9 registers, 10 buffers; 48 cells added (4.52 um2)
+        nets routed again 1,017 (the first routing attempt stopped at a pin
+        without access, DRT-1231, and the second routed clean); 0 violations
+    skew round, on 5_3_eco2.odb: after setup +2.6 ps (1 under 5 ps), hold SS +26.2 ps, FF +10.0 ps
+        useful skew: 10 registers, 10 buffers, 7 of them on the registers that
+        the three blocked endpoints launch into; 4 scan-input hold buffers
+        nets routed again 178; detailed route: 0 violations, 0 antenna violations
+
+The first round reads -15.8 ps before it, as its report of the earlier
+run on the same routed database did.
+
+On the second round's result, with the final stage of 52e1ad0, sign-off
+(``make signoff-top``, not recorded) gave ``SIGNOFF FAIL tse: 28 passed;
+failed: slack, record``: setup -7.0 ps at SS, ``group_present[0][7]`` to
+``track[199]``, 1 of 11,386 endpoints; shift-mode hold +5.4 ps at FF, and
+every other check passed. The record check failed against the recorded
+1.1 figures (cell area 4,627 against 4,471.7 um2, die 65,723 against
+74,491 um2, power 115.3 against 119.77 mW, wire 546,718 against 471,350
+um), which the area recovery moves on purpose.
+
+``track[199]`` could not take clock delay of its own in round 2: the paths
+that it launched, into ``u_wheel_exchange/own_track[0][49]`` and its
+neighbours, had 28.7 ps to spare at SS. In the skew round
+``own_track[0][49]`` and ``own_track[0][59]`` (711 ps to spare on what
+they launch) took a buffer each, and ``track[199]`` then took its own;
+its launched paths now keep 10.0 ps.
+
+Final stage and sign-off of the skewed top
+------------------------------------------
+
+On the skew round's result (flow of 3dd8a65), ``make final-top`` (setup
++2.6 ps at SS, hold +10.0 ps at FF, no endpoint failing), then ``make
+signoff-top SIGNOFF_FLAGS=--record``, ``make checks``, ``make
+scan-shift-final`` and ``make handoff``. Sign-off::
+
+    SIGNOFF PASS tse: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    setup/func/SS  +2.6 ps, group_tag[0][2] to merged[0][6]
+    hold/func/FF   +10.0 ps, held_mb3[1][19] to held_mb3[0][30]/SI
+    hold/shift/FF  +5.5 ps, op_write_data[21] to cfg_wdata[21]
+    hold/shift/TT  +15.2 ps
+    figures: power 115.32 mW (TT, workload), cell area 4,628.0 um2,
+      wire 546,729 um, IR drop 0.80% (VSS), clock skew 49.8 ps,
+      mutants 28 of 30 and 18 of 20 (control), lines 99.8%, branches 99.0%
+
+The run recorded its figures in ``runs/signoff.csv``; with them the record
+check has no older figure to compare. The mutant draw of this run has a
+survivor that the earlier 1.2 draws did not list,
+``rtl/track_builder.sv:483`` (bit 7 of ``group_winner[i][t] & same[c][t]``
+stuck at 0, in ``next_merged``); no test for it has been written yet.
+
+The project's own checks, ``make checks``, fail in two places:
+
+- Flat timing over both levels: setup at the slow corner -14.9 ps, tns
+  -231.5 ps, 58 endpoints failing, all on paths from the exchange inputs
+  into ``u_wheel_exchange`` (43 from ``xch_e_in``, 15 from ``xch_w_in``,
+  listed in an sta session of the same reading). The worst path runs from
+  ``xch_e_in[57]`` to ``u_wheel_exchange/neighbour_mb2[3][13]`` through
+  four hold buffers; its 580 ps input delay counts from a clock arrival
+  of 451.9 ps, where sign-off's reading of the top counts from the top's
+  registers (398.0 ps at SS). Setup at the fast corner (+121.2 ps), hold at
+  both corners (+26.2 and +10.0 ps) and the shift mode (hold +5.5 ps at
+  the fast corner) pass.
+- Partition budgets: the top's side of three paths is over its 560 ps
+  share: ``cancel_write_data[10]`` into ``u_mb1`` and ``u_mb2`` (596.7 and
+  595.7 ps, slack 28.7 and 31.5 ps) and ``u_mb3``'s ``cfg_ack`` to
+  ``core_ack`` (569.5 ps, slack 110.3 ps). This check passed on the
+  previous build of the layout. Read in an OpenROAD session on
+  ``6_final.odb`` at SS, neither path carries a shift-mode delay buffer:
+  the first has 133 ps of wire into ``u_mb1``'s pin (59 fF behind a BUFx4,
+  slack 116.5 ps there), the second crosses seven cells of the sequencer
+  (slack 108.8 ps). Which of this build's changes moved them has not been
+  read.
+
+Clock insertion 442.6 ps (clk, 28,240 sinks) and 417.2 ps (pclk) at SS,
+skew 58.7 and 19.8 ps, hold buffers 5.0% of cell area (partition 5.7%,
+spine 2.5%), no SLVT, and utilization pass. ``make
+scan-shift-final`` passed: all 10 chains shifted with 0 wrong bits.
+``make handoff`` wrote the top's views (LEF, Liberty at SS, TT and FF,
+netlist, GDS, SPEF, both SDCs) and the insertion table, and then stopped
+at the partition budget table, whose check fails as above.

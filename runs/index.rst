@@ -560,3 +560,25 @@ without taps. The commit is the one whose files made the run.
      - 4,608.2 (cells, sign-off)
      - d68b3fb (flow of 0990744)
      - area_1_2.rst
+   * - 1.2 top, ECO rounds with the gated registers timed and useful skew
+     - tse
+     - make build/tse/5_3_eco2.odb on the second layout's route: round 1 -15.8 to -9.9 ps (140 shift-mode misses seen, 296 delay buffers; 35 registers skewed), round 2 -7.0 ps (1 endpoint failing); 0 routing violations; final and sign-off on it: SIGNOFF FAIL 28 passed (slack -7.0 ps SS; record), shift-mode hold +5.4 ps FF
+     - -7.0 (extracted)
+     - -7.0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 4,627.0 (cells, sign-off)
+     - d68b3fb (flow of 52e1ad0)
+     - area_1_2.rst
+   * - 1.2 top, useful-skew round, final and sign-off
+     - tse
+     - make build/tse/5_4_skew.odb (10 registers skewed, 178 nets routed again to 0 violations), final-top, signoff-top --record: SIGNOFF PASS tse, 29 passed; make checks fails on flat setup (-14.9 ps slow corner, 58 endpoints on exchange inputs) and three partition budgets
+     - +2.6
+     - 0
+     - +5.5 (FF, shift)
+     - 0
+     - 0
+     - 4,628.0 (cells, sign-off)
+     - d68b3fb (flow of 3dd8a65)
+     - area_1_2.rst

@@ -2,19 +2,19 @@ name,figure,value
 tse,bench_cycles,14415
 tse,bench_latency_cycles,23
 tse,bench_segments_per_station_cycle,2
-tse,cell_area_um2,4471.73
-tse,core_area_um2,73997.6
-tse,die_area_um2,74491
+tse,cell_area_um2,4628.04
+tse,core_area_um2,65299.6
+tse,die_area_um2,65722.9
 tse,excepted_endpoints,246
 tse,exceptions,10
-tse,hold_slack_ns,0.002672
+tse,hold_slack_ns,0.005454
 tse,max_delays_ns,0.891
 tse,period_ns,0.891
-tse,power_mw,119.768
-tse,setup_slack_ns,0.010046
-tse,synth_cells,26589
+tse,power_mw,115.317
+tse,setup_slack_ns,0.002626
+tse,synth_cells,26697
 tse,timed_endpoints,23318
-tse,wire_length_um,471353
+tse,wire_length_um,546729
 tse_station,bench_cycles,14415
 tse_station,bench_latency_cycles,23
 tse_station,bench_segments_per_station_cycle,2

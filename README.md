@@ -28,18 +28,15 @@ at both levels. It also keeps the read data of a read cut by `rst_n`
 PASS tse_station: 29 passed`, on the layout built from commit d68b3fb,
 whose partition sources are those of 00a12d7). The top has been laid out
 twice on that partition (`runs/area_1_2.rst`). The second layout, of
-commit d68b3fb, carries the read-cut mend; it met setup after its clock
-tree and after repair at global route and routed to no violation, but
-read -14.7 ps of setup at SS once extracted. Its ECO stage now runs in
-two rounds, the second on the first one's routed result, and leaves -9.6 ps
-of setup at SS (11 endpoints under 5 ps); a third round left -16.9 ps.
-On that layout (flow of 0990744, picture `runs/top_1_2_final.png`) the
-top's sign-off gives `SIGNOFF FAIL tse: 28 passed; failed: slack,
-record`: setup -9.6 ps at SS (2 endpoints) and shift-mode hold -29.2 ps at
-FF (67 endpoints, `op_write_data` to `cfg_wdata`), which the ECO stage's
-own shift-mode check did not see. The scan shift of the top passed. The
-release run of 1.2
-is still to come, and `tb/pending` lists what is open.
+commit d68b3fb, carries the read-cut mend. After two rounds of the ECO
+stage and a last round of useful skew (flow of 3dd8a65, picture
+`runs/top_1_2_final.png`) the top's sign-off gives `SIGNOFF PASS tse: 29
+passed`, recorded: setup +2.6 ps at SS, hold +10.0 ps at FF, shift-mode
+hold +5.5 ps at FF. The project's own checks on that layout do not all
+pass: flat timing over both levels reads -14.9 ps of setup at the slow
+corner (58 endpoints), and the partition budget check finds the top's
+side of three partition paths over its share (see Open items). The
+release run of 1.2 is still to come, and `tb/pending` lists what is open.
 
 ## Targets
 
@@ -53,19 +50,19 @@ minimum RC, both with 5% derates and the specification's uncertainty.
 
 | Target | Bound | 1.1 | 1.2 |
 |---|---|---|---|
-| Setup and hold closed in every mode, flat, extracted | no violation | top setup +9.2 ps (SS), hold +8.9 ps (FF, func and shift); partition +14.9 ps and +10.0 ps; flat, every mode and corner passes | partition setup +29.2 ps (SS), hold +11.8 ps (FF); top still to run |
-| Clock insertion delay, pin to any flop or SRAM | 600 ps | 442.3 ps at SS over 30,212 clk sinks; pclk 461.1 ps | top still to run |
-| Skew over every flop and SRAM clock pin | 100 ps | clk 53.7 ps at SS; pclk 21.1 ps | top still to run |
-| Hold buffers | under 10% of cell area | 4.4% (partition 4.8%, spine 2.6%) | still to run |
+| Setup and hold closed in every mode, flat, extracted | no violation | top setup +9.2 ps (SS), hold +8.9 ps (FF, func and shift); partition +14.9 ps and +10.0 ps; flat, every mode and corner passes | partition setup +29.2 ps (SS), hold +11.8 ps (FF); top sign-off setup +2.6 ps (SS), hold +10.0 ps (FF func) and +5.5 ps (FF shift); flat over both levels not met: setup -14.9 ps at the slow corner, 58 endpoints (make checks, flow of 3dd8a65) |
+| Clock insertion delay, pin to any flop or SRAM | 600 ps | 442.3 ps at SS over 30,212 clk sinks; pclk 461.1 ps | 442.6 ps at SS over 28,240 clk sinks; pclk 417.2 ps (make checks, flow of 3dd8a65) |
+| Skew over every flop and SRAM clock pin | 100 ps | clk 53.7 ps at SS; pclk 21.1 ps | clk 58.7 ps at SS; pclk 19.8 ps (the same) |
+| Hold buffers | under 10% of cell area | 4.4% (partition 4.8%, spine 2.6%) | 5.0% (partition 5.7%, spine 2.5%) (the same) |
 | SLVT share | at most 25% of cells | 0% | 0% at the partition (LVT 33.4%, RVT 66.6% placed) |
-| Static IR drop per rail | 3% (1.0% partition, 2.0% top) | top 0.72% | partition within its 1.0% (sign-off ir passed); top still to run |
+| Static IR drop per rail | 3% (1.0% partition, 2.0% top) | top 0.72% | partition within its 1.0% (sign-off ir passed); top 0.80% (VSS; sign-off, flow of 3dd8a65) |
 | Latency, segment to its track | 24 cycles | 23 | 23 (sign-off bench, partition run) |
 | Throughput | 2 segments per station cycle | 2.000 | 2.000 (sign-off bench, partition run) |
 | Partition outline (goal) | 13,092 um2 (locked ceiling 14,950) | 14,950 um2 | 13,092 um2 (76.842 x 170.370 um) |
 | Top outline (goal) | 65,723 um2 (locked ceiling 74,500) | 74,491 um2 | 65,723 um2 (190.134 x 345.666 um), floorplan |
 | Partition utilization | 54% | 53.8% | 53.8% (4,612 um2 of cells, 55 of taps, 2,107 of SRAM over 12,599 um2) |
 | Partition cells at synthesis (goal) | 25,869 | 32,926 | 25,759 |
-| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20, partition 30 of 30 and 17 of 20 | top 29 of 30 and 18 of 20 (listed miss), partition 30 of 30 and 17 of 20 |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20, partition 30 of 30 and 17 of 20 | top 28 of 30 and 18 of 20 on the draw of the top sign-off of 3dd8a65 (listed miss), partition 30 of 30 and 17 of 20 |
 | Coverage | 90% lines and branches | top 99.8% and 99.0%, partition 99.4% and 99.2% | top 99.8% and 99.0%, partition 99.5% and 99.2% |
 
 ## Release 1.2 against 1.1
@@ -87,7 +84,10 @@ minimum RC, both with 5% derates and the specification's uncertainty.
 | Top setup after repair at global route (SS) | +29.1 ps | +9.0 ps | the same |
 | Top detailed routing | 11 iterations to 0 | 10 iterations to 0, 72 min, 20.9 GB peak | the same |
 | Top setup, extracted, before the ECO stage (SS) | met | -14.7 ps (first run -15.2 ps) | the same |
-| Top setup after the ECO stage's rounds (SS) | met | -19.3 ps after the first, -9.6 ps after the second (a third: -16.9 ps) | the same |
+| Top setup after the ECO stage's rounds (SS) | met | -9.9 ps after the first, -7.0 ps after the second, +2.6 ps after the skew round | the same, flow of 3dd8a65 |
+| Top worst setup and worst hold, every mode and corner (sign-off's recorded figures) | +10.0 ps, +2.7 ps | +2.6 ps (SS), +5.5 ps (FF, shift) | top sign-off, flow of 3dd8a65 |
+| Top cell area, wire length | 4,471.7 um2, 471,353 um | 4,628.0 um2, 546,729 um | the same |
+| Top power (TT, workload) | 119.77 mW | 115.32 mW | the same |
 
 Figures that got worse are explained in `runs/area_1_2.rst`: the spine
 holds about 700 more placed cells, 392 of them spare cells, and setup after
@@ -116,29 +116,54 @@ the tracks region, and the 5% derate on the tree that they do not share.
   reconvergence credit. Extraction adds 14 ps of clock and 22 ps of data.
   Its ECO stage stopped inside `repair_timing` with GRT-0703 (no routed
   segment at a pin) on the first buffer removal; with `-skip_buffer_removal`
-  the stage runs through. Its first round left -19.3 ps, since nets that
-  it changed read worse once routed; the second, on the first one's
-  extracted result, left -9.6 ps (11 endpoints under 5 ps, the worst in the track
-  builder) with hold +10.0 ps at FF and no routing violation. A third
-  round left -16.9 ps (4 endpoints under 5 ps), so the final stage reads
-  the second. Its sign-off fails on setup (-9.6 ps at SS, 2 endpoints)
-  and on shift-mode hold (-29.2 ps at FF, 67 endpoints from
-  `u_apb_slave/op_write_data` to `u_cfg_sequencer/cfg_wdata`), and on the
-  record check against 1.1's figures; the project's flat timing
-  (`make checks`) reads -15.4 ps and -29.2 ps. Why the ECO stage's own
-  shift-mode check reads no miss there is not yet known. A clock tree that cuts
-  the tall tracks region into four bands was tried on the second placement
-  and gave -2.7 ps after the tree, so the committed tree stays.
+  the stage runs through. The stage now runs two rounds, each giving
+  useful skew (clock delay buffers) ahead of repair, and its shift-mode
+  check reads the clock gates without the kit's CLK condition, which had
+  left every register behind a gate untimed in that mode and hid 67
+  shift-mode hold misses from it. A last round gives useful skew alone,
+  in chains (`flow/tse/eco_skew.tcl`). The rounds left -9.9, -7.0 and
+  +2.6 ps at SS, and the top signs off on that layout (flow of 3dd8a65).
+  A clock tree that cuts the tall tracks region into four bands was tried
+  on the second placement and gave -2.7 ps after the tree, so the
+  committed tree stays.
+- On that signed-off layout the project's own checks (`make checks`) fail
+  in two places. Flat timing over both levels reads setup -14.9 ps at the
+  slow corner (58 endpoints, all on paths from the exchange inputs:
+  43 from `xch_e_in`, 15 from `xch_w_in`; the worst, from `xch_e_in[57]` to
+  `u_wheel_exchange/neighbour_mb2[3][13]`, counts its 580 ps input budget
+  from a clock arrival of 451.9 ps where sign-off's reading of the top
+  counts from the top's registers, about 398 ps, and carries four hold
+  buffers); the previous build of this layout read -15.4 ps there. Which
+  reference the specification's port budget means for a flat reading is
+  not settled. The partition budget check finds the top's side over its
+  560 ps share on three paths: `cancel_write_data[10]` into `u_mb1` and
+  `u_mb2` (596.7 and 595.7 ps, slack 28.7 and 31.5 ps) and `u_mb3`'s
+  `cfg_ack` to `core_ack` (569.5 ps, slack 110.3 ps); it passed on the
+  previous build of this layout. Read on the final database, neither path
+  carries a shift-mode delay buffer: the first has 133 ps of wire into
+  `u_mb1`'s pin (59 fF behind a BUFx4), the second crosses seven cells of
+  the sequencer. What moved them from the previous build has not been
+  read. Hold, clock insertion,
+  skew, utilization and the rest pass. `make
+  handoff` wrote the top's views and the insertion table on that layout,
+  and stopped at the partition budget table, which that check fails; the
+  scan shift of the top (`make scan-shift-final`) passed, all 10 chains.
+- The useful-skew round repeats the ECO stage's skew procedures and
+  routing sequence (`flow/tse/eco.tcl` and `flow/tse/eco_skew.tcl`), since
+  a change to the ECO stage rebuilds both of its rounds; the next build of
+  the top is to share them.
 - The release run of 1.2 (`make signoff SIGNOFF_FLAGS=--release` from a
-  fresh clone, with every step passing and its wall time) is still to come,
-  and with it the top's sign-off, flat timing over both levels, the scan
-  shift through every chain and the hand-off of 1.2. The four-state run
+  fresh clone, with every step passing and its wall time) is still to come. The four-state run
   and the partition's scan-shift probe passed on d68b3fb.
-- At the top the mutant draw of the 1.2 RTL catches 29 of 30 and 18 of 20
-  in control logic, against 29 and 19 on the 1.1 draw (the bars are 26 and
-  14). The survivors `rtl/track_builder.sv:541` and `:265` and
+- At the top the mutant draw of the 1.2 RTL in the sign-off of the
+  skewed layout (flow of 3dd8a65) catches 28 of 30 and 18 of 20 in control
+  logic, against 29 and 19 on the 1.1 draw (the bars are 26 and 14). The
+  survivors `rtl/track_builder.sv:541` and `:265` and
   `rtl/table_access.sv:92` cannot be observed at any output (design review,
-  C5), so no test can raise the count; the miss is listed in `tb/pending`.
+  C5). The fourth, `rtl/track_builder.sv:483` (bit 7 of `group_winner[i][t]
+  & same[c][t]` stuck at 0, in `next_merged`), is new in this draw; no test
+  for it has been written yet, and whether it can be observed has not been
+  read. The misses are listed in `tb/pending`.
   The partition catches 30 of 30 and 17 of 20, as in 1.1.
 - The bench allows twelve runs and the locked 1.1 bench has twelve, so
   `frame_error_flight` runs as an extra bench, which sign-off does not run
