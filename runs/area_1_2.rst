@@ -419,13 +419,16 @@ The project's own checks, ``make checks``, fail in two places:
 - Partition budgets: the top's side of three paths is over its 560 ps
   share: ``cancel_write_data[10]`` into ``u_mb1`` and ``u_mb2`` (596.7 and
   595.7 ps, slack 28.7 and 31.5 ps) and ``u_mb3``'s ``cfg_ack`` to
-  ``core_ack`` (569.5 ps, slack 110.3 ps). This check passed on the
-  previous build of the layout. Read in an OpenROAD session on
+  ``core_ack`` (569.5 ps, slack 110.3 ps). Read in an OpenROAD session on
   ``6_final.odb`` at SS, neither path carries a shift-mode delay buffer:
   the first has 133 ps of wire into ``u_mb1``'s pin (59 fF behind a BUFx4,
   slack 116.5 ps there), the second crosses seven cells of the sequencer
-  (slack 108.8 ps). Which of this build's changes moved them has not been
-  read.
+  (slack 108.8 ps). The same session on the earlier flow's third-round
+  layout (``5_3_eco3.odb`` of e8dfb5d's flow) read both paths within 2 ps
+  of these figures (top side 597.3 ps on the first), so this build's ECO
+  changes did not cause the miss. ``build/handoff`` held no budget table
+  from the earlier ``make handoff``: that run did not pass this check
+  either, which the section above does not say.
 
 Clock insertion 442.6 ps (clk, 28,240 sinks) and 417.2 ps (pclk) at SS,
 skew 58.7 and 19.8 ps, hold buffers 5.0% of cell area (partition 5.7%,

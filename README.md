@@ -138,12 +138,14 @@ the tracks region, and the 5% derate on the tree that they do not share.
   not settled. The partition budget check finds the top's side over its
   560 ps share on three paths: `cancel_write_data[10]` into `u_mb1` and
   `u_mb2` (596.7 and 595.7 ps, slack 28.7 and 31.5 ps) and `u_mb3`'s
-  `cfg_ack` to `core_ack` (569.5 ps, slack 110.3 ps); it passed on the
-  previous build of this layout. Read on the final database, neither path
+  `cfg_ack` to `core_ack` (569.5 ps, slack 110.3 ps). Both paths read within 2 ps of
+  these figures on the earlier build's third-round layout, so the ECO
+  changes of this build did not cause them, and `build/handoff` held no
+  budget table from the earlier `make handoff` either: that run did not
+  pass this check, which its record did not say. Neither path
   carries a shift-mode delay buffer: the first has 133 ps of wire into
   `u_mb1`'s pin (59 fF behind a BUFx4), the second crosses seven cells of
-  the sequencer. What moved them from the previous build has not been
-  read. Hold, clock insertion,
+  the sequencer. Hold, clock insertion,
   skew, utilization and the rest pass. `make
   handoff` wrote the top's views and the insertion table on that layout,
   and stopped at the partition budget table, which that check fails; the
